@@ -17,7 +17,7 @@ export FLOW_OUT THREADS RTL_FILES SDC
 LIBRARY   := flow/common.tcl
 ROUTE     := $(OPENROAD) -exit -no_init -no_splash
 
-.PHONY: synth floorplan pdn place scan cts grt route eco fill final clean-flow FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco fill final signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_OUT)/synth.v
@@ -57,8 +57,8 @@ PLACE_INPUTS     := $(LIBRARY) flow/place.tcl $(FLOW_OUT)/pdn.odb $(SDC)
 SCAN_INPUTS      := $(LIBRARY) flow/scan_stitch.tcl $(FLOW_OUT)/place.odb $(SDC)
 CTS_INPUTS       := $(LIBRARY) flow/cts.tcl $(FLOW_OUT)/scan.odb $(SDC)
 GRT_INPUTS       := $(LIBRARY) flow/grt.tcl $(FLOW_OUT)/cts.odb $(SDC)
-ROUTE_INPUTS     := $(LIBRARY) flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC)
-ECO_INPUTS       := $(LIBRARY) flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
+ROUTE_INPUTS     := $(LIBRARY) flow/routing.tcl flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC)
+ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
 FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco.odb $(SDC)
 FINAL_INPUTS     := $(LIBRARY) flow/final.tcl $(FLOW_OUT)/fill.odb $(SDC)
 
@@ -155,6 +155,18 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.hash
 	mv $(FLOW_OUT)/final.part.gds $@
 	$(KLAYOUT) -zz -r flow/image.py -rd layout=$@ \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd picture=$(FLOW_OUT)/final.png
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off and the project's own checks both run, whatever the
+# first gives, and the target fails if either fails.
+signoff: $(FLOW_OUT)/final.gds
+	status=0; \
+	signoff run signoff/verdin_ddc.toml -j 3 --record || status=1; \
+	scripts/own_checks.sh $(FLOW_OUT)/final.odb || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -44,8 +44,10 @@ specification now carries, and the test or run that covers it.
    DR-07  medium    NCO delay counted dmd cycles from a synchronized     Strobe travels as a tag bit with its frame; the      bench run nco: delays 0, 1 and 200, with and
                     strobe: a backlog shifts the commit, a strobe in     counter counts the context's own slots, armed by a   without backlog, tag in every frame
                     every frame restarts it, a short strobe is missed.   shadow write, started by the first sync.
-   DR-08  high      14 scattered macros: macro clock arrivals spread     Macro clock pins hung on register-tree leaves about  skew and insertion script, hold at FF,
-                    over 165 ps and hold repair ran out of buffers.      40 ps early, strips kept for hold buffers.           hold-buffer count in the run record
+   DR-08  high      14 scattered macros: macro clock arrivals spread     Macro clock pins on repeated branches of their own   skew and insertion script, hold at FF,
+                    over 165 ps and hold repair ran out of buffers.      from the root, padded to 40 ps ahead of the median   hold-buffer count in the run record
+                                                                         flop where the branch allows, within the skew
+                                                                         limit; strips kept for hold buffers.
    DR-09  medium    Sizing by cell count gave five taps and 12 macros    TAPS stays 6; the first synthesis corrects the       first synthesis count (runs)
                     against the 14 that the specification requires.      planned cell count.
    DR-10  medium    Core sized before scan: about 49.4% utilization      Core sized with every flop at scan flop area,        floorplan check script in CI

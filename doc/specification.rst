@@ -593,6 +593,27 @@ straps. The supply pins are the M7 straps, so chip integration lands its
 contacts on them from above. Signals use M1 to M7. Static IR drop is within 3%
 per rail with 1.2 mW in every 32x46 file and 2.5 mW in every 128x64 file.
 
+9.1 Clock trees
+---------------
+
+Each domain's tree starts at its OCC root (the OR2 output) or at the hclk
+mux. It is built from SLVT buffers and estimated on M5 wiring, and clock
+gates are placed at the centre of their registers before it is built. The
+OCC control flops drive only their gate's enable, so they are taken off the
+clock pin before the tree is built and put back on the gate's own clock net
+after it. Otherwise they would be balanced against the whole tree below the
+gate.
+
+The register-file clock pins are also taken off before the tree. A 25 fF
+clock pin on a tree net slows every leaf below it, so each root instead gets
+a macro branch: one buffer on the root net and, from it, a chain of
+repeaters every 30 um to each file's clock pin. Unbuffered, 100 um of M5
+adds over 100 ps. Pad buffers at the root bring each file's pins 40 ps ahead
+of the median flop of the domain where the chain allows it. The farthest
+files cannot reach that lead, and their latest pin sets a floor 70 ps below
+it, under which no file's pins are left, so that the domain stays within its
+80 ps skew.
+
 10 Budgets
 ==========
 

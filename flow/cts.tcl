@@ -58,12 +58,12 @@ puts "Clock gates: $moved moved to the centre of their registers"
 elapsed "clock gates"
 
 # ---------------------------------------------------------------------------
-# Register file clock pins off the tree
+# Register file and OCC clock pins off the tree
 # ---------------------------------------------------------------------------
 
 # The tree builder would put all 28 register file clock pins on one macro
-# tree of each clock. They come off their nets here and are hung on the
-# register tree after it is built.
+# tree of each clock. They come off their nets here and get branches of
+# their own after the tree is built.
 set macro_clocks {}
 foreach inst [macros] {
   foreach pin {wclk rclk} {
@@ -74,6 +74,19 @@ foreach inst [macros] {
   }
 }
 puts "Register files: [llength $macro_clocks] clock pins taken off"
+
+# The OCC control flops share the clock port with the OCC gate. Left on the
+# port they are balanced against the whole tree below the gate, about 300 ps
+# of delay buffers. They only drive the gate's enable, so they go back on the
+# gate's own clock net once the tree is built.
+set occ_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_occ_(adc|dmd)\.} [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    lappend occ_flops [$inst getName]
+    [$inst findITerm CLK] disconnect
+  }
+}
+puts "OCC control flops: [llength $occ_flops] clock pins taken off"
 
 # ---------------------------------------------------------------------------
 # Tree
@@ -91,13 +104,19 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 elapsed "clock tree"
 
+foreach name $occ_flops {
+  regexp {^(u_occ_[a-z]+)\.} $name -> occ
+  set gate_clock [[[$block findInst $occ.u_func_gate] findITerm CLK] getNet]
+  [[$block findInst $name] findITerm CLK] connect $gate_clock
+}
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 sta::find_timing_cmd 1
 
 # ---------------------------------------------------------------------------
-# Register file clock pins on the register tree
+# Tree measurement
 # ---------------------------------------------------------------------------
 
 # The database keeps bus brackets escaped, as get_pins wants them.
@@ -120,7 +139,22 @@ proc arrival_at {pin clock} {
   return $found
 }
 
-# Every buffer net below a root net, with the arrival at its driver output
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|CKINV|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Every net driven by a buffer or clock gate below a root net, with the
+# arrival at its driver output and the driver
 proc tree_nets {root_name clock} {
   set block [ord::get_db_block]
   set found {}
@@ -129,19 +163,18 @@ proc tree_nets {root_name clock} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![is_tree_cell $inst]} {
         continue
       }
-      set output [$inst findITerm Y]
-      set child [$output getNet]
+      set child [[clock_output $inst] getNet]
       if {$child eq "NULL"} {
         continue
       }
-      set arrival [arrival_at [pin_of $inst Y] $clock]
+      set arrival [arrival_at [pin_of $inst [[[clock_output $inst] getMTerm] getName]] $clock]
       if {$arrival ne ""} {
         lappend found [list $child $arrival $inst]
       }
@@ -152,7 +185,6 @@ proc tree_nets {root_name clock} {
 }
 
 proc flop_arrivals {root_name clock} {
-  set block [ord::get_db_block]
   set arrivals {}
   foreach entry [tree_nets $root_name $clock] {
     foreach iterm [[lindex $entry 0] getITerms] {
@@ -165,64 +197,162 @@ proc flop_arrivals {root_name clock} {
       }
     }
   }
-  return $arrivals
+  return [lsort -real $arrivals]
 }
 
-# Each pin goes on the net, among those whose driver is early enough, that
-# lies nearest to it. The register files then see their clock about
-# macro_clock_lead ahead of the flops: the write and read address paths keep
-# that much more hold margin, and the read data paths gain it for setup.
-set report [open $out_dir/cts_macro_clocks.txt w]
-puts $report [format "%-36s %-5s %-10s %-28s %9s %9s %8s" \
-  "Register file" Pin Root Net "Net (ps)" "Flops (ps)" "Wire um"]
-set roots [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]]
+# A clock buffer between a net and some of its loads, at a given place
+proc insert_clock_buffer {name master_name parent loads x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 set root_clocks {adc_root adc_clk dmd_root dmd_clk hclk_root hclk}
-foreach root $roots {
+
+# ---------------------------------------------------------------------------
+# Register file clock pins on their own branches
+# ---------------------------------------------------------------------------
+
+# A 25 fF register file clock pin, and its wire to the macro row, slows
+# every leaf below the tree net that it hangs on. Each root therefore gets a
+# macro branch of its own: one buffer on the root net, and from it a chain
+# for each register file and clock to the pins. Pad buffers ahead of each branch buffer bring its pins
+# macro_clock_lead ahead of the median flop. That keeps the write and read
+# address paths' hold margin and gives the read data paths the lead for
+# setup.
+set groups [dict create]
+foreach entry $macro_clocks {
+  lassign $entry name pin root
+  dict lappend groups [list $name $root] $pin
+}
+
+set targets [dict create]
+set branch_roots [dict create]
+foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]] {
   set clock [dict get $root_clocks $root]
   set flops [flop_arrivals $root $clock]
   if {[llength $flops] == 0} {
     error "no flop found below $root"
   }
-  set mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
-  set target [expr {$mean - $macro_clock_lead}]
-  set candidates [tree_nets $root $clock]
-  foreach entry $macro_clocks {
-    lassign $entry name pin net_name
-    if {$net_name ne $root} {
-      continue
+  set median [lindex $flops [expr {[llength $flops] / 2}]]
+  dict set targets $root [expr {$median - $macro_clock_lead}]
+
+  set root_net [$block findNet $root]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
     }
-    set iterm [[$block findInst $name] findITerm $pin]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_cost 1e12
-    foreach candidate $candidates {
-      lassign $candidate net arrival driver
-      lassign [$driver getLocation] x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      # Each micron of M5 wire and the pin load add roughly 0.1 ps, so
-      # arrival error and distance are weighed together.
-      set cost [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}]
-      if {$arrival <= $target + $macro_clock_window && $cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
+  }
+  set buffer [insert_clock_buffer clkbuf_macro_$root $macro_root_buffer $root_net {} $x $y]
+  dict set branch_roots $root [list [[$buffer findITerm Y] getNet] $x $y]
+}
+
+# Each branch is a chain of repeaters every macro_repeater_pitch from the
+# root to the pins, since 100 um of unbuffered M5 wire alone adds over 100 ps.
+set branches [dict create]
+set index 0
+dict for {key pins} $groups {
+  lassign $key name root
+  lassign [dict get $branch_roots $root] net x y
+  set inst [$block findInst $name]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $macro_repeater_pitch)))}]
+  set loads [lmap pin $pins {$inst findITerm $pin}]
+  incr index
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage - 1) / $stages}]
+    set buffer [insert_clock_buffer clkbuf_macro_${index}_$stage $macro_branch_buffer $net $loads \
+      [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}]]
+    set loads [list [$buffer findITerm A]]
+  }
+  dict set branches $key [list [$buffer findITerm A] 0 "" $stages]
+}
+
+# A pin is padded while it is earlier than its goal, where the goal is the
+# lead below the median flop or, for the pins whose branch is too long to
+# reach that lead, the latest pin or flop of the domain less
+# macro_skew_limit.
+set floors [dict create]
+foreach root [dict keys $targets] {
+  dict set floors $root [dict get $targets $root]
+}
+set pads 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set round 1} {$round <= $macro_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 0
+    set padded 0
+    dict for {key branch} $branches {
+      lassign $key name root
+      lassign $branch head count - stages
+      set at_pin [arrival_at [get_pins $name/[lindex [dict get $groups $key] 0]] [dict get $root_clocks $root]]
+      set goal [expr {max([dict get $targets $root] - $macro_clock_window, [dict get $floors $root])}]
+      if {$at_pin < $goal} {
+        lassign [dict get $branch_roots $root] net x y
+        set pad [insert_clock_buffer clkbuf_macro_pad_[incr pads] $macro_pad_buffer [$head getNet] [list $head] $x $y]
+        set head [$pad findITerm A]
+        incr count
+        incr padded
+      }
+      dict set branches $key [list $head $count $at_pin $stages]
+    }
+    puts "Register file clocks pass $pass round $round: $padded branches padded"
+    if {$padded == 0} {
+      break
+    }
+  }
+  foreach root [dict keys $targets] {
+    set latest [lindex [flop_arrivals $root [dict get $root_clocks $root]] end]
+    dict for {key branch} $branches {
+      if {[lindex $key 1] eq $root} {
+        set latest [expr {max($latest, [lindex $branch 2])}]
       }
     }
-    if {$best eq ""} {
-      error "no register tree net early enough for $name/$pin"
-    }
-    lassign $best net arrival driver
-    $iterm connect $net
-    lassign [$driver getLocation] x y
-    puts $report [format "%-36s %-5s %-10s %-28s %9.1f %9.1f %8.1f" $name $pin $root [$net getName] \
-      $arrival $mean [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+    dict set floors $root [expr {$latest - $macro_skew_limit}]
   }
+}
+
+set report [open $out_dir/cts_macro_clocks.txt w]
+puts $report [format "%-32s %-10s %-10s %9s %5s %9s %9s" "Register file" Pins Root Repeaters Pads "Pin (ps)" "Goal (ps)"]
+dict for {key branch} $branches {
+  lassign $key name root
+  lassign $branch head count at_pin stages
+  puts $report [format "%-32s %-10s %-10s %9d %5d %9.1f %9.1f" $name [join [dict get $groups $key] ,] $root \
+    $stages $count $at_pin [dict get $targets $root]]
 }
 close $report
 puts [exec cat $out_dir/cts_macro_clocks.txt]
+detailed_placement
 estimate_parasitics -placement
+sta::find_timing_cmd 0
 elapsed "register file clocks"
+
+# Arrivals after the plan, per root
+set report [open $out_dir/cts_tree.txt w]
+puts $report [format "%-10s %7s %9s %9s %9s %9s" Root Flops "Min (ps)" "Median" "Max (ps)" "Spread"]
+foreach {root clock} $root_clocks {
+  set flops [flop_arrivals $root $clock]
+  puts $report [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $root [llength $flops] [lindex $flops 0] \
+    [lindex $flops [expr {[llength $flops] / 2}]] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+}
+close $report
+puts [exec cat $out_dir/cts_tree.txt]
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 load_stage route {slow fast}
 set ::clock_tree_built 1
@@ -58,7 +59,7 @@ puts [format "Hold: worst slack %.1f ps before the ECO" $hold_before]
 # ---------------------------------------------------------------------------
 
 set setup_before [worst_slack -max]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical [electrical_violations]
 puts "ECO: $electrical slew and capacitance violations before the ECO"
 if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
   puts "ECO: no violation, database unchanged"
@@ -97,6 +98,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
     -droute_end_iter $route_end_iteration \
     -output_drc $out_dir/eco_drc.rpt \
     -verbose 1
+  check_routing eco
   global_connect
   extract eco
 }
@@ -110,7 +112,7 @@ report_slack $out_dir/eco_slack.txt
 report_worst_paths $out_dir/eco_paths.txt 20
 puts [format "Hold: worst slack %.1f ps after the ECO" [hold_slack]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/eco_electrical.txt
-puts "ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations after the ECO"
+puts "ECO: [electrical_violations] slew and capacitance violations after the ECO"
 report_flavours $out_dir/eco_cells.txt
 report_design_area
 

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 load_stage grt {slow fast}
 set ::clock_tree_built 1
@@ -25,29 +26,6 @@ elapsed "detailed route"
 # Checks
 # ---------------------------------------------------------------------------
 
-# The router's own checker leaves its markers in the report file.
-set markers 0
-if {[file exists $out_dir/route_drc.rpt]} {
-  set handle [open $out_dir/route_drc.rpt r]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "Route: $markers violations left"
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "Route: $unrouted nets without wires"
-
-if {$unrouted > 0} {
-  write_db $out_dir/route_failed.odb
-  error "$unrouted nets are not routed, database in route_failed.odb"
-}
+check_routing route
 check_stage 1
 save_stage route

@@ -130,7 +130,13 @@ set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_
 set clock_cluster_size     20
 set clock_cluster_diameter 50
 set macro_clock_lead       40
-set macro_clock_window     10
+set macro_clock_window     6
+set macro_root_buffer      BUFx16f_ASAP7_75t_SL
+set macro_branch_buffer    BUFx12f_ASAP7_75t_SL
+set macro_pad_buffer       BUFx4_ASAP7_75t_SL
+set macro_repeater_pitch   30
+set macro_skew_limit       70
+set macro_rounds           10
 
 set cts_repair_passes      1000
 set hold_cells             {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}

@@ -198,3 +198,17 @@ build   = "tests/faults/plant_database.py misplaced_pin build/flow/place.odb bui
 command = "scripts/check_floorplan.py"
 says    = "FAIL  pins"
 needs   = ["build/flow/floorplan.odb", "build/flow/place.odb", "build/flow/scan.odb", "build/flow/synth_modules.txt"]
+
+[[fault]]
+name    = "scan_broken_chain"
+build   = "python3 tests/faults/plant.py scan_broken_chain build/flow/final.v build/flow/final.v"
+command = "scripts/scan_shift_sim.sh build/flow/final.v"
+says    = "SCAN FAIL"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "adc_root_late"
+build   = "env FAULT=adc_root FAULT_IN=build/flow/final.odb FAULT_OUT=build/flow/final.odb openroad -exit -no_init -no_splash tests/faults/clock_late.tcl"
+command = "env CLOCK_REPORT_DESIGN=build/flow/final.odb openroad -exit -no_init -no_splash scripts/clock_report.tcl"
+says    = "CLOCK REPORT FAIL"
+needs   = ["build/flow/final.odb"]
