@@ -30,7 +30,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=reset_adc", "+test=reset_dmd", "+test=reset_hclk", "+test=stopped_clock",
-                 "+test=coef_sets", "+test=nco", "+test=nco_backlog", "+test=overflow", "+test=occ"]
+                 "+test=stale_request", "+test=stopped_reset", "+test=coef_sets", "+test=nco", "+test=nco_backlog",
+                 "+test=overflow", "+test=occ"]
   },
   "spec": "doc/specification.rst",
   "model": "model/verdin_model.py",

@@ -31,8 +31,8 @@ set_false_path -hold -from [get_ports dmd_rst_n] -to $dmd_reset_sync
 # Register transfers, hclk to the adc and dmd banks and back
 # -----------------------------------------------------------------------------
 
-# Request and acknowledgement enter three-flop synchronizers. The bound keeps
-# each within one adc_clk cycle of its launch.
+# Request and acknowledgement, each beside its transfer tag, enter three-flop
+# synchronizers. The bound keeps each within one adc_clk cycle of its launch.
 set transfer_sync [get_cells {u_regs.u_*_transfer.u_request_sync.sync_first*
                               u_regs.u_*_transfer.u_ack_sync.sync_first*}]
 set_max_delay 800 -ignore_clock_latency -to $transfer_sync

@@ -14,8 +14,9 @@ with a case that fails under the plan as first written. Rows DR-13 to DR-17
 come from a second reading of the plan, rows DR-18 to DR-22 from writing the
 specification, the reference model and the units, and rows DR-23 and DR-24
 from reading the register transfer and slice buffer RTL against stopped
-clocks. The table gives each finding with its severity, the fix that the
-specification now carries, and the test or run that covers it.
+clocks. Unit benches showed both failing before they were fixed. The table
+gives each finding with its severity, the fix that the specification now
+carries, and the test or run that covers it.
 
 .. table:: Review findings
 
@@ -90,15 +91,15 @@ specification now carries, and the test or run that covers it.
                     tone at 7% of the slice range, the output 4 bits     about 70% of the slice; the mixer, which cannot
                     below full scale, and made every saturation in the   overflow, has no saturation.
                     lane unreachable logic.
-   DR-23  medium    A COEF_SET request already in the synchronizer of a  None yet. Found by reading the RTL; the bench        open, listed in the README
-                    stopped adc_clk can land when the clock restarts,    restarts the clock only after such a request has
-                    after hclk has counted the channel as drained, and   timed out.
-                    a second adc-bank request behind it can take the
+   DR-23  medium    A COEF_SET request already in the synchronizer of a  A one-bit tag crosses with each request and is       unit bench transfer_stop (300 random stop
+                    stopped adc_clk can land when the clock restarts,    inverted at every fall of the request. The far side  phases, hresetn in a third), bench runs
+                    after hclk has counted the channel as drained, and   echoes it beside the acknowledgement once idle, and  stale_request, stopped_clock, reset_hclk
+                    a second adc-bank request behind it can take the     hclk starts no request until the echo matches.
                     old acknowledgement and end OKAY without being
                     performed.
-   DR-24  medium    An adc reset while dmd_clk is stopped may leave the  None yet. Found by reading the RTL, not simulated.   open, listed in the README
-                    slice buffer's read side without the clear
-                    handshake completing.
+   DR-24  medium    An adc reset while dmd_clk is stopped may leave the  Each side holds a reset request to the other side    unit bench slice_clear (300 random stop
+                    slice buffer's read side without the clear           until it sees the other side's flag low, and keeps   phases, either side reset), bench runs
+                    handshake completing.                                its flag low and pointer clear while it sees one.    stopped_reset, reset_adc, reset_dmd
    =====  ========  ===================================================  ===================================================  ==============================================
 
 One finding of the first review was rejected as stated. It proposed a

@@ -420,14 +420,25 @@ It performs the access on the cycle after the synchronized request is seen
 high, raises the acknowledgement, and lowers it once the request has fallen.
 The hclk side answers ERROR when the target domain's synchronized reset status
 is set at the start of a transfer or rises during it, or after 32 hclk cycles
-without an acknowledgement (a stopped clock). It starts no new request until
-the acknowledgement of the last one is low.
+without an acknowledgement (a stopped clock).
+
+A one-bit tag crosses with the request. At every fall of the request, whether
+the transfer completed, was withdrawn or was cut by ``hresetn``, the hclk side
+sets the tag to the inverse of its echo. The far side copies the tag that it
+sees into the echo whenever it is idle with the request low, and the echo
+returns beside the acknowledgement. The hclk side starts no new request until
+the echo equals the tag and the acknowledgement is low. A request withdrawn
+while the far clock was stopped can therefore still be performed when that
+clock restarts, with its own address and data, but no later access starts
+before the far side has finished with it. While the far clock stays stopped,
+every access to that bank ends in ERROR after 32 hclk cycles.
 
 The hold registers for address, data and direction are not reset by
 ``hresetn``. After ``hresetn`` the hclk side keeps them and extends any new
 access to the adc or dmd bank with ``hreadyout`` low until a withdrawn request
 and its acknowledgement have drained: the acknowledgement must read low for
-eight consecutive hclk cycles after the request is low. An access in flight
+eight consecutive hclk cycles after the request is low, and the far side must
+have echoed the tag. An access in flight
 is therefore never captured with changing address or data.
 
 A write to ``COEF_SET`` is acknowledged once the new set is active, at the
@@ -443,10 +454,13 @@ such reset neither side writes nor reads until a two-way clear handshake has
 finished: each side publishes, through synchronizers, that it is out of reset
 with its own pointer at zero, and each side waits until it sees the other
 side's flag and a zero in its synchronized copy of the other pointer. Writing
-then resumes at the first frame boundary. A reset of one side that the other
-side sees only briefly still restarts the handshake on both sides, because
-each side's flag falls with its reset and is stretched to at least four of the
-other side's cycles.
+then resumes at the first frame boundary. Each side also holds a reset
+request to the other side from its own reset until it sees the other side's
+flag low. While a side sees that request, it keeps its flag low and its
+pointer clear. A reset is therefore seen even when the other side's clock is
+stopped for the whole reset, and the handshake completes once both clocks run.
+Each side's flag stays low for eight of its own cycles after its reset, its
+own request or the other side's request.
 
 6.4 Synchronizers
 -----------------

@@ -33,19 +33,24 @@ module reg_transfer #(
 );
 
   reg                   request;
+  reg                   request_tag;
   reg                   closed;
   reg  [3:0]            drain;
   reg  [ADDR_WIDTH-1:0] hold_addr;
   reg  [DATA_WIDTH-1:0] hold_data;
   reg                   hold_write;
   wire                  ack_seen;
+  wire                  tag_echo;
+  wire                  released;
   wire                  drained;
 
   reg                   armed;
   reg                   busy;
   reg                   ack;
+  reg                   ack_tag;
   reg  [READ_WIDTH-1:0] read_hold;
   wire                  request_seen;
+  wire                  tag_seen;
   wire                  start;
 
   // -------------------------------------------------------------------------
@@ -90,30 +95,40 @@ module reg_transfer #(
 
   assign drained = drain[3];
 
+  // A stopped bank clock can hold the dropped request in its synchronizer
+  // past any count. Every fall of the request therefore flips the tag, and
+  // the channel stays closed until the bank, idle with the request low,
+  // echoes the new tag.
+  always @(posedge hclk) begin
+    if (hclk_rst || acked || (withdraw && request))
+      request_tag <= ~tag_echo;
+  end
+
   sync_bits #(
-    .WIDTH  (1),
+    .WIDTH  (2),
     .STAGES (3)
   ) u_ack_sync (
     .clk (hclk),
-    .d   (ack),
-    .q   (ack_seen)
+    .d   ({ack_tag, ack}),
+    .q   ({tag_echo, ack_seen})
   );
 
-  assign acked   = request & ack_seen;
-  assign settled = ~request & (closed | drained);
-  assign ready   = settled & ~ack_seen;
+  assign released = (tag_echo == request_tag);
+  assign acked    = request & ack_seen;
+  assign settled  = ~request & (closed | (drained & released));
+  assign ready    = settled & released & ~ack_seen;
 
   // -------------------------------------------------------------------------
   // Bank side
   // -------------------------------------------------------------------------
 
   sync_bits #(
-    .WIDTH  (1),
+    .WIDTH  (2),
     .STAGES (3)
   ) u_request_sync (
     .clk (bank_clk),
-    .d   (request),
-    .q   (request_seen)
+    .d   ({request_tag, request}),
+    .q   ({tag_seen, request_seen})
   );
 
   assign start       = request_seen & armed & ~busy;
@@ -126,9 +141,12 @@ module reg_transfer #(
       busy        <= 1'b0;
       bank_strobe <= 1'b0;
       ack         <= 1'b0;
+      ack_tag     <= 1'b0;
     end else begin
       if (!request_seen)
         armed <= 1'b1;
+      if (!busy && !request_seen)
+        ack_tag <= tag_seen;
       bank_strobe <= start;
       if (start)
         busy <= 1'b1;

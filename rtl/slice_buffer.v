@@ -21,13 +21,14 @@ module slice_buffer (
 
   wire [8:0]  wr_count;
   wire [8:0]  wr_gray;
-  wire        wr_rst_seen;
+  wire        wr_reset_seen;
   wire        wr_flag_seen;
   wire [8:0]  wr_gray_seen;
   wire [8:0]  wr_base_next;
   reg  [8:0]  wr_base;
   reg  [2:0]  wr_hold;
   reg         wr_flag;
+  reg         wr_flag_reset;
   reg         wr_run;
   wire        wr_lost;
   wire        wr_clear;
@@ -35,13 +36,14 @@ module slice_buffer (
 
   wire [8:0]  rd_count;
   wire [8:0]  rd_gray;
-  wire        rd_rst_seen;
+  wire        rd_reset_seen;
   wire        rd_flag_seen;
   wire [8:0]  rd_gray_seen;
   wire [8:0]  rd_base_next;
   reg  [8:0]  rd_base;
   reg  [2:0]  rd_hold;
   reg         rd_flag;
+  reg         rd_flag_reset;
   reg         rd_run;
   wire        rd_lost;
   wire        rd_clear;
@@ -59,8 +61,8 @@ module slice_buffer (
     .STAGES (3)
   ) u_read_state_sync (
     .clk (wr_clk),
-    .d   ({rd_rst, rd_flag, rd_gray}),
-    .q   ({rd_rst_seen, rd_flag_seen, rd_gray_seen})
+    .d   ({rd_flag_reset, rd_flag, rd_gray}),
+    .q   ({rd_reset_seen, rd_flag_seen, rd_gray_seen})
   );
 
   sync_bits #(
@@ -68,8 +70,8 @@ module slice_buffer (
     .STAGES (3)
   ) u_write_state_sync (
     .clk (rd_clk),
-    .d   ({wr_rst, wr_flag, wr_gray}),
-    .q   ({wr_rst_seen, wr_flag_seen, wr_gray_seen})
+    .d   ({wr_flag_reset, wr_flag, wr_gray}),
+    .q   ({wr_reset_seen, wr_flag_seen, wr_gray_seen})
   );
 
   genvar position;
@@ -85,10 +87,18 @@ module slice_buffer (
   // Write side clear handshake
   // -------------------------------------------------------------------------
 
-  // The flag stays low for eight write cycles after either reset, so that a
-  // short reset is still seen by the read side synchronizer.
+  // The reset is held for the read side until its flag is seen low, because
+  // a stopped read clock would miss the reset pulse itself.
   always @(posedge wr_clk) begin
-    if (wr_rst || rd_rst_seen) begin
+    if (wr_rst)
+      wr_flag_reset <= 1'b1;
+    else if (!rd_flag_seen)
+      wr_flag_reset <= 1'b0;
+  end
+
+  // The flag stays low for eight write cycles after either reset.
+  always @(posedge wr_clk) begin
+    if (wr_rst || wr_flag_reset || rd_reset_seen) begin
       wr_hold <= 3'd7;
       wr_flag <= 1'b0;
     end else begin
@@ -98,7 +108,7 @@ module slice_buffer (
     end
   end
 
-  assign wr_lost  = wr_rst | rd_rst_seen | ~rd_flag_seen;
+  assign wr_lost  = wr_rst | rd_reset_seen | ~rd_flag_seen;
   assign wr_clear = wr_lost | ~wr_run;
 
   always @(posedge wr_clk) begin
@@ -200,8 +210,16 @@ module slice_buffer (
   // Read side clear handshake
   // -------------------------------------------------------------------------
 
+  // reset held for the write side, as above
   always @(posedge rd_clk) begin
-    if (rd_rst || wr_rst_seen) begin
+    if (rd_rst)
+      rd_flag_reset <= 1'b1;
+    else if (!wr_flag_seen)
+      rd_flag_reset <= 1'b0;
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_rst || rd_flag_reset || wr_reset_seen) begin
       rd_hold <= 3'd7;
       rd_flag <= 1'b0;
     end else begin
@@ -211,7 +229,7 @@ module slice_buffer (
     end
   end
 
-  assign rd_lost  = rd_rst | wr_rst_seen | ~wr_flag_seen;
+  assign rd_lost  = rd_rst | wr_reset_seen | ~wr_flag_seen;
   assign rd_clear = rd_lost | ~rd_run;
 
   always @(posedge rd_clk) begin

@@ -509,6 +509,28 @@ module verdin_ddc_tb;
   always @(negedge dmd_rst_n)
     dmd_fall_mark = dmd_posedges;
 
+  // The east port is judged only once dmd_rst_n has been low for
+  // RESET_SETTLE edges of dmd_clk in func. From an unknown start the
+  // synchronizer clears only at the first edge, and after test mode the
+  // clock gate opens an edge late, so the reset reaches the logic later
+  // than the usual two edges.
+  localparam integer RESET_SETTLE = 8;
+
+  integer dmd_low_edges = 0;
+  reg     east_known = 1'b0;
+
+  always @(posedge dmd_clk)
+    if (test_mode) begin
+      dmd_low_edges <= 0;
+      east_known <= 1'b0;
+    end else if (!dmd_rst_n) begin
+      dmd_low_edges <= dmd_low_edges + 1;
+      if (dmd_low_edges + 1 >= RESET_SETTLE)
+        east_known <= 1'b1;
+    end else begin
+      dmd_low_edges <= 0;
+    end
+
   // Drive at the falling edge and look a quarter period later, so every
   // value seen is the one that the next rising edge takes.
   always @(negedge dmd_clk) begin
@@ -526,8 +548,10 @@ module verdin_ddc_tb;
 
     if (!scan_en && scan_out != 8'd0)
       fail($sformatf("scan_out %h while scan_en is low", scan_out));
-    if (test_mode)
+    if (test_mode || !east_known) begin
+      held_valid = 1'b0;
       return;
+    end
 
     // The internal reset is high from the second edge after the pin falls
     // until edge E5 after it rises. A reset may end an offered sample.
@@ -684,7 +708,7 @@ module verdin_ddc_tb;
   // flag of the master's last cycle is cleared only after it.
   always @(negedge bus_clk) begin
     #(bus_quarter() * 1.5);
-    if (hresetn && !data_phase) begin
+    if (hresetn && !scan_en && !data_phase) begin
       checks = checks + 1;
       if (!hreadyout || hresp)
         fail($sformatf("hreadyout %b, hresp %b with no transfer open", hreadyout, hresp));
@@ -1288,6 +1312,7 @@ module verdin_ddc_tb;
     dmd_rst_n = 1'b0;
     hresetn = 1'b0;
     #(4.0 * hclk_period);
+    wait (east_known);
     @(negedge hclk);
     hresetn = 1'b1;
     @(negedge adc_clk);
@@ -2180,6 +2205,310 @@ module verdin_ddc_tb;
   endtask
 
   // =========================================================================
+  // Test: stale request at a clock restart
+  // =========================================================================
+
+  // A write to a bank whose clock stops with the request on its way times
+  // out. Once the channel has drained, a second access to the bank starts
+  // and the clock runs again during it. The first request may still land
+  // at the restart, but the second access must not end OKAY on that
+  // acknowledgement: a write that ends OKAY has been made, and a read that
+  // ends OKAY returns the register's value.
+  localparam integer DRAIN_WAIT  = 12;
+  localparam integer STALE_POINTS = 24;
+
+  integer stale_okay   = 0;
+  integer stale_landed = 0;
+
+  task automatic set_clock(input integer domain, input bit on);
+    if (domain == DOMAIN_ADC)
+      adc_on = on;
+    else
+      dmd_on = on;
+  endtask
+
+  task automatic stale_request(input integer domain, input integer point, input real stop_ns, input real restart_ns,
+                               input bit second_write);
+    reg [11:0] first_addr;
+    reg [11:0] second_addr;
+    reg [31:0] first_old;
+    reg [31:0] first_new;
+    reg [31:0] second_old;
+    reg [31:0] second_new;
+    reg [31:0] second_mask;
+    reg [31:0] first_mask;
+    reg [31:0] second_rdata;
+    reg [31:0] fresh;
+    integer    first_resp;
+    integer    second_resp;
+    string     where;
+    string     kind;
+
+    first_addr  = domain == DOMAIN_ADC ? COEF_SET_ADDR : context_addr(1, 8);
+    second_addr = domain == DOMAIN_ADC ? SLICE_SEL_ADDR : context_addr(2, 8);
+    first_mask  = field_mask(first_addr);
+    second_mask = field_mask(second_addr);
+    first_old   = mirror[first_addr >> 2];
+    second_old  = mirror[second_addr >> 2];
+    if (domain == DOMAIN_ADC)
+      first_new = {30'd0, first_old[1:0] + 2'd1};
+    else
+      first_new = 32'h00001100 + point;
+    second_new = (32'h00A50000 | (point << 8) | (first_new[3:0] << 4) | 32'h3) & second_mask;
+    fresh = (32'h005A0000 | (point << 4) | 32'hC) & second_mask;
+    if (second_write)
+      kind = "write";
+    else
+      kind = "read";
+    // The wait below ends a quarter bus period before the address phase.
+    where = $sformatf("%s clock stopped %0.1f ns after the address phase of a write of %h, restarted at %0.1f ns from that of a %s of %h",
+                      domain == DOMAIN_ADC ? "adc" : "dmd", stop_ns - bus_quarter(), first_addr,
+                      restart_ns - bus_quarter(), kind, second_addr);
+
+    // the first request is caught on its way
+    bus_idle(4);
+    queue_clear();
+    queue(1'b1, first_addr, first_new, X_ANY);
+    fork
+      bus_run();
+      begin
+        xfer_accepted = 0;
+        wait (xfer_accepted > 0);
+        #(stop_ns);
+        set_clock(domain, 1'b0);
+      end
+    join
+    first_resp = xfer_resp[0];
+    check(first_resp == RESP_OKAY || (first_resp == RESP_ERROR && xfer_error_at[0] == TIMEOUT_CYCLE),
+          $sformatf("%s: the first write neither ended OKAY nor timed out", where));
+
+    // the second access once the channel has drained
+    bus_idle(DRAIN_WAIT);
+    queue_clear();
+    if (second_write)
+      queue(1'b1, second_addr, second_new, X_ANY);
+    else
+      queue_read(second_addr, 32'd0, 32'd0, X_ANY);
+    fork
+      bus_run();
+      begin
+        xfer_accepted = 0;
+        wait (xfer_accepted > 0);
+        #(restart_ns);
+        set_clock(domain, 1'b1);
+      end
+    join
+    second_resp = xfer_resp[0];
+    second_rdata = xfer_rdata[0];
+    check(second_resp == RESP_OKAY || second_resp == RESP_ERROR,
+          $sformatf("%s: the second access did not end", where));
+    if (second_resp == RESP_OKAY)
+      stale_okay = stale_okay + 1;
+
+    // Whatever was still on its way has landed by now.
+    #40.0;
+    queue_clear();
+    queue_read(first_addr, 32'd0, 32'd0, X_OKAY);
+    queue_read(second_addr, 32'd0, 32'd0, X_OKAY);
+    queue_read(second_addr, 32'd0, 32'd0, X_OKAY);
+    queue_read(STATUS_ADDR, 32'd0, 32'd0, X_OKAY_NOW);
+    bus_run();
+
+    check(xfer_rdata[0] == (first_old & first_mask) || xfer_rdata[0] == (first_new & first_mask),
+          $sformatf("%s: %h reads %h, expected %h or %h", where, first_addr, xfer_rdata[0],
+                    first_old & first_mask, first_new & first_mask));
+    if (first_resp == RESP_OKAY)
+      check(xfer_rdata[0] == (first_new & first_mask),
+            $sformatf("%s: the first write ended OKAY but %h reads %h", where, first_addr, xfer_rdata[0]));
+    else if (xfer_rdata[0] == (first_new & first_mask) && first_new != first_old)
+      stale_landed = stale_landed + 1;
+    if (domain == DOMAIN_ADC)
+      check(xfer_rdata[3][5:4] == xfer_rdata[0][1:0] && xfer_rdata[3][1:0] == 2'b00,
+            $sformatf("%s: STATUS %h with COEF_SET %h", where, xfer_rdata[3], xfer_rdata[0]));
+
+    check(xfer_rdata[1] == xfer_rdata[2],
+          $sformatf("%s: two reads of %h give %h and %h", where, second_addr, xfer_rdata[1], xfer_rdata[2]));
+    if (second_write && second_resp == RESP_OKAY)
+      check(xfer_rdata[1] == second_new,
+            $sformatf("%s: the write ended OKAY but %h reads %h, not %h", where, second_addr, xfer_rdata[1], second_new));
+    else if (second_write)
+      check(xfer_rdata[1] == second_old || xfer_rdata[1] == second_new,
+            $sformatf("%s: %h reads %h after an ERROR, expected %h or %h", where, second_addr, xfer_rdata[1],
+                      second_old, second_new));
+    else begin
+      check(xfer_rdata[1] == second_old,
+            $sformatf("%s: %h reads %h, expected %h", where, second_addr, xfer_rdata[1], second_old));
+      if (second_resp == RESP_OKAY)
+        check(second_rdata == second_old,
+              $sformatf("%s: the read ended OKAY with %h, expected %h", where, second_rdata, second_old));
+    end
+    mirror[first_addr >> 2] = xfer_rdata[0];
+    mirror[second_addr >> 2] = xfer_rdata[1];
+
+    // the bank on a running clock
+    queue_clear();
+    queue(1'b1, second_addr, fresh, X_OKAY);
+    queue_read(second_addr, 32'hFFFFFFFF, fresh, X_OKAY);
+    queue_read(first_addr, 32'hFFFFFFFF, mirror[first_addr >> 2], X_OKAY);
+    bus_run();
+  endtask
+
+  // The stop moves in steps of about half an adc_clk period through the
+  // request's trip, and the restart in steps of one ns through the rise of
+  // the second request.
+  task automatic test_stale_request();
+    integer point;
+    deadline_ns = 40000.0;
+    reset_all();
+    match_mode = MATCH_NONE;
+    for (point = 0; point < STALE_POINTS; point = point + 1)
+      stale_request(DOMAIN_ADC, point, 1.5 + 0.5 * point, 1.5 * ((point * 5) % 8), point % 3 != 2);
+    for (point = 0; point < 6; point = point + 1)
+      stale_request(DOMAIN_DMD, point, 2.0 + 1.0 * point, 1.5 * ((point * 5) % 6), point % 2 == 0);
+    check_registers(DOMAIN_ADC | DOMAIN_DMD, 12'hFFF, 32'd0, 1'b0);
+    finish_bench($sformatf("%0d stopped-clock writes followed by an access at the restart, %0d of them OKAY, %0d first writes landed after their time-out, %0d bus transfers",
+                           STALE_POINTS + 6, stale_okay, stale_landed, bus_transfers));
+  endtask
+
+  // =========================================================================
+  // Test: domain reset with the other clock stopped
+  // =========================================================================
+
+  // The adc domain is reset while dmd_clk is stopped and the slice buffer
+  // holds tagged frames that the lane has not read. The contexts wait for a
+  // tag, so a word that survives the clear would start them. With
+  // late_start, dmd_clk runs again while adc_rst_n is still low.
+  task automatic adc_reset_dmd_stopped(input bit late_start);
+    if (late_start)
+      $display("stopped_reset: adc reset with dmd_clk stopped, clock started before the release, %0.1f ns", $realtime);
+    else
+      $display("stopped_reset: adc reset with dmd_clk stopped, clock started after the release, %0.1f ns", $realtime);
+    tag_mode = TAGS_NONE;
+    wait_adc_frames(4);
+    dmd_on = 1'b0;
+    tag_mode = TAGS_EVERY;
+    wait_adc_frames(30);
+    tag_mode = TAGS_NONE;
+    wait_adc_frames(2);
+
+    @(negedge adc_clk);
+    #0.1;
+    adc_rst_n = 1'b0;
+    mirror_clear(DOMAIN_ADC);
+    #30.0;
+    if (late_start) begin
+      dmd_on = 1'b1;
+      #40.0;
+    end
+    @(negedge adc_clk);
+    adc_rst_n = 1'b1;
+    if (!late_start) begin
+      wait_adc_frames(10);
+      dmd_on = 1'b1;
+    end
+    wait_reset_over(DOMAIN_ADC);
+    wait_adc_frames(40);
+    bus_expect(LANE_STATUS_ADDR, 32'h003F0000, 32'd0);
+  endtask
+
+  // The mirror case: the dmd domain is reset while adc_clk is stopped and a
+  // backlog of tagged frames waits behind a stalled lane. The contexts are
+  // enabled again as soon as the reset status clears.
+  task automatic dmd_reset_adc_stopped(input bit late_start);
+    if (late_start)
+      $display("stopped_reset: dmd reset with adc_clk stopped, clock started before the release, %0.1f ns", $realtime);
+    else
+      $display("stopped_reset: dmd reset with adc_clk stopped, clock started after the release, %0.1f ns", $realtime);
+    match_mode = MATCH_OFF;
+    stim_on = 1'b0;
+    tag_mode = TAGS_EVERY;
+    wait_adc_frames(30);
+    ready_plan = 1'b0;
+    wait_adc_frames(60);
+    tag_mode = TAGS_NONE;
+    wait_adc_frames(2);
+    match_mode = MATCH_NONE;
+
+    adc_on = 1'b0;
+    #20.0;
+    @(negedge dmd_clk);
+    #0.1;
+    dmd_rst_n = 1'b0;
+    mirror_clear(DOMAIN_DMD);
+    #30.0;
+    ready_plan = 1'b1;
+    if (late_start) begin
+      adc_on = 1'b1;
+      #40.0;
+    end
+    @(negedge dmd_clk);
+    dmd_rst_n = 1'b1;
+    if (!late_start) begin
+      #60.0;
+      adc_on = 1'b1;
+    end
+    enable_again();
+    wait_adc_frames(40);
+    bus_expect(LANE_STATUS_ADDR, 32'h003F0000, 32'd0);
+  endtask
+
+  task automatic test_stopped_reset();
+    integer restarted;
+    deadline_ns = 40000.0;
+    restarted = 0;
+    run_case("workload", 1'b0);
+    copy_set1_to_set0();
+    wait_stim_frame(150);
+    check(mismatches == 0 && match_index > 200,
+          $sformatf("workload stream before the resets: %0d samples, %0d wrong", match_index, mismatches));
+
+    // contexts stopped, then armed again to wait for a tag
+    bus_write(CTX_ENABLE_ADDR, 32'd0, X_OKAY);
+    #300.0;
+    match_mode = MATCH_NONE;
+    stim_on = 1'b0;
+    wait_adc_frames(10);
+    pre_writes(DOMAIN_DMD, 1'b1);
+
+    adc_reset_dmd_stopped(1'b0);
+    adc_reset_dmd_stopped(1'b1);
+
+    // the workload as the case protocol plays it after an adc reset
+    set_match(MATCH_EXPECT);
+    matched = 0;
+    queue_clear();
+    queue(1'b1, SLICE_SEL_ADDR, mirror_of_case(SLICE_SEL_ADDR), X_OKAY);
+    queue_read(STATUS_ADDR, 32'hFFFFFFFF, 32'h0, X_OKAY_NOW);
+    bus_run();
+    start_stimulus();
+    finish_case(2000.0);
+    restarted = restarted + matched;
+    queue_clear();
+    queue_read(DROP_COUNT_ADDR, 32'hFFFFFFFF, 32'd0, X_OKAY);
+    queue_read(LANE_STATUS_ADDR, 32'hFFFFFFFF, 32'h003F0000, X_OKAY);
+    bus_run();
+
+    dmd_reset_adc_stopped(1'b0);
+    dmd_reset_adc_stopped(1'b1);
+
+    // the workload again after a dmd reset
+    pre_writes(DOMAIN_DMD, 1'b1);
+    wait_adc_frames(20);
+    set_match(MATCH_EXPECT);
+    matched = 0;
+    start_stimulus();
+    finish_case(2000.0);
+    restarted = restarted + matched;
+    queue_clear();
+    queue_read(DROP_COUNT_ADDR, 32'hFFFFFFFF, 32'd0, X_OKAY);
+    queue_read(LANE_STATUS_ADDR, 32'hFFFFFFFF, 32'h003F0000, X_OKAY);
+    bus_run();
+    check_registers(DOMAIN_ADC | DOMAIN_DMD, 12'hFFF, 32'd0, 1'b0);
+    finish_bench($sformatf("two adc resets with dmd_clk stopped and two dmd resets with adc_clk stopped, no stale sample, %0d restarted samples bit-exact",
+                           restarted));
+  endtask
+
+  // =========================================================================
   // Test: coefficient sets
   // =========================================================================
 
@@ -2826,11 +3155,25 @@ module verdin_ddc_tb;
   // Test: on-chip clock controllers
   // =========================================================================
 
-  // reads STATUS on scan_clk while scan_en is low
+  // Shift turns every scan flop into a chain link, so the hclk logic leaves
+  // it with scrambled state. hresetn is held low whenever scan_en is high,
+  // and the bus is used only in capture, after hresetn has acted again.
+  task automatic enter_shift();
+    hresetn = 1'b0;
+    scan_en = 1'b1;
+  endtask
+
+  // reads ID and STATUS on scan_clk while scan_en is low
   task automatic capture_status(output [31:0] value);
     scan_on = 1'b1;
-    bus_idle(4);
-    read_status(value);
+    bus_idle(2);
+    hresetn = 1'b1;
+    bus_idle(STATUS_EDGES + 1);
+    queue_clear();
+    queue_read(ID_ADDR, 32'hFFFFFFFF, ID_VALUE, X_OKAY_NOW);
+    queue_read(STATUS_ADDR, 32'd0, 32'd0, X_OKAY_NOW);
+    bus_run();
+    value = xfer_rdata[1];
     @(negedge scan_clk);
     scan_on = 1'b0;
   endtask
@@ -2844,16 +3187,20 @@ module verdin_ddc_tb;
     reg [31:0] value;
     reg [1:0] expected;
 
-    // shift with the scan clock running asserts both domain resets
-    scan_en = 1'b1;
+    // Two captures assert both domain resets. Shift with scan_clk running
+    // is kept short, because it also clocks the register files from the
+    // scrambled flops.
+    enter_shift();
     occ_adc_double = adc_double;
     occ_dmd_double = dmd_double;
     adc_rst_n = 1'b0;
     dmd_rst_n = 1'b0;
-    scan_on = 1'b1;
-    bus_idle(6);
-    @(negedge scan_clk);
-    scan_on = 1'b0;
+    repeat (2) begin
+      #30.0;
+      scan_en = 1'b0;
+      #50.0;
+      scan_en = 1'b1;
+    end
     #30.0;
 
     // Released with no clock edge: 100 ns of shift with the scan clock
@@ -2871,7 +3218,7 @@ module verdin_ddc_tb;
       check(value[1:0] == expected,
             $sformatf("OCC double %0d/%0d, capture %0d: STATUS reset bits %b, %0d adc and %0d dmd edges give %b",
                       adc_double, dmd_double, capture, value[1:0], adc_count, dmd_count, expected));
-      scan_en = 1'b1;
+      enter_shift();
       #30.0;
       if (capture == 1 && shift_edges > 0) begin
         scan_on = 1'b1;
@@ -2891,7 +3238,6 @@ module verdin_ddc_tb;
   endtask
 
   task automatic test_occ();
-    reg [31:0] value;
     deadline_ns = 30000.0;
     reset_all();
 
@@ -2901,12 +3247,7 @@ module verdin_ddc_tb;
     hresetn = 1'b0;
     #20.0;
     test_mode = 1'b1;
-    scan_en = 1'b1;
-    scan_on = 1'b1;
-    bus_idle(3);
-    hresetn = 1'b1;
-    bus_idle(2);
-    bus_expect(ID_ADDR, 32'hFFFFFFFF, ID_VALUE);
+    enter_shift();
 
     occ_count(1'b0, 1'b1, 0);
     occ_count(1'b1, 1'b0, 0);
@@ -2930,7 +3271,7 @@ module verdin_ddc_tb;
     queue(1'b1, SLICE_SEL_ADDR, 32'h00FEDCBA, X_OKAY);
     queue_read(SLICE_SEL_ADDR, 32'hFFFFFFFF, 32'h00FEDCBA, X_OKAY);
     bus_run();
-    finish_bench("24 shift-to-capture switches, single and double pulses in both domains, no functional pulse in shift");
+    finish_bench("24 shift-to-capture switches, single and double pulses in both domains, no functional pulse in shift, ID and STATUS read in capture after hresetn");
   endtask
 
   // =========================================================================
@@ -2973,6 +3314,10 @@ module verdin_ddc_tb;
       test_reset_hclk();
     else if (test_name == "stopped_clock")
       test_stopped_clock();
+    else if (test_name == "stale_request")
+      test_stale_request();
+    else if (test_name == "stopped_reset")
+      test_stopped_reset();
     else if (test_name == "coef_sets")
       test_coef_sets();
     else if (test_name == "nco")
