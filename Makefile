@@ -132,7 +132,8 @@ $(FLOW_OUT)/fill.odb: $(FLOW_OUT)/fill.hash
 	$(ROUTE) -log $(FLOW_OUT)/fill.log flow/fill.tcl
 
 # The stream keeps the register files as empty cells, because the platform
-# ships no layout for them.
+# ships no layout for them. It reads the DEF through def_wire_ends.py, which
+# restates a few router wire ends that KLayout would cut short.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.hash
 	$(ROUTE) -log $(FLOW_OUT)/final.log flow/final.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -143,9 +144,10 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.hash
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --reference-dir $(abspath $(FLOW_OUT))
+	$(PYTHON) flow/def_wire_ends.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_stream.def
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz \
 	  -rd design_name=verdin_ddc \
-	  -rd in_def=$(abspath $(FLOW_OUT))/final.def \
+	  -rd in_def=$(abspath $(FLOW_OUT))/final_stream.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file="" \
 	  -rd out_file=$(abspath $(FLOW_OUT))/final.part.gds \

@@ -66,9 +66,15 @@ def box_picture():
 # Routed picture from the stream
 # ---------------------------------------------------------------------------
 
-# Only the signal metals below the M6 and M7 straps are drawn, solid, so
-# that the wiring of each region shows at this scale.
-ROUTING = ("M2 drawing", "M3 drawing", "M4 drawing", "M5 drawing")
+# Only the signal metals below the M6 and M7 straps are drawn, solid and in
+# strong colours of their own, so that the wiring of each region shows at
+# this scale.
+ROUTING = {
+    "M2 drawing": 0x3060c0,
+    "M3 drawing": 0x30a050,
+    "M4 drawing": 0xe08020,
+    "M5 drawing": 0xc02040,
+}
 
 
 def layout_picture():
@@ -79,9 +85,13 @@ def layout_picture():
     entry = view.begin_layers()
     while not entry.at_end():
         properties = entry.current().dup()
-        shown = properties.name.split(None, 3)[-1] in ROUTING if properties.name else False
-        properties.visible = shown
-        properties.dither_pattern = 0
+        name = properties.name.split(None, 3)[-1] if properties.name else ""
+        properties.visible = name in ROUTING
+        if name in ROUTING:
+            properties.fill_color = ROUTING[name]
+            properties.frame_color = ROUTING[name]
+            properties.dither_pattern = 0
+            properties.transparent = False
         view.set_layer_properties(entry, properties)
         entry.next()
     return view

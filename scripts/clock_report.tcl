@@ -107,7 +107,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+  read_spef $::env(CLOCK_REPORT_SPEF)
+  puts "NOTE wires from [file tail $::env(CLOCK_REPORT_SPEF)], extracted from the routed design"
+} elseif {$placed} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
   puts "NOTE wires estimated from placement with the platform's layer RC"

@@ -30,12 +30,22 @@ check() {
   fi
 }
 
+# The clock report reads the routed parasitics, from the ECO when it made
+# any, else from the detailed route.
+flow=$(dirname "$database")
+spef=$flow/route.spef
+if [ -f "$flow/eco.spef" ] && [ "$flow/eco.spef" -nt "$flow/route.spef" ]; then
+  spef=$flow/eco.spef
+fi
+
 check occ_pulses   scripts/occ_sim.sh "$database"
 check xprop        scripts/xprop_sim.sh "$database"
 check slvt_share   python3 scripts/slvt_share.py "$database"
-check clock_report env CLOCK_REPORT_DESIGN="$database" openroad -exit -no_init -no_splash scripts/clock_report.tcl
+check clock_report env CLOCK_REPORT_DESIGN="$database" CLOCK_REPORT_SPEF="$spef" \
+  openroad -exit -no_init -no_splash scripts/clock_report.tcl
 check scan_shift   scripts/scan_shift_sim.sh "$database"
-check floorplan    python3 scripts/check_floorplan.py
+check floorplan    python3 scripts/check_floorplan.py --start "$flow/floorplan.odb" --placed "$flow/place.odb" \
+  --scan "$flow/scan.odb" --modules "$flow/synth_modules.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,14 +10,16 @@ design   = "design.json"
 patience = 2
 
 # A trial on an earlier stage points the database elsewhere, for example
-# -D database=build/flow/scan.odb with --only structure,crossings,equiv.
+# -D database=build/flow/scan.odb with --only structure,crossings,equiv, and
+# a trial of another flow folder sets flow as well.
 [vars]
+flow     = "build/flow"
 database = "build/flow/final.odb"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$flow/synth.v"
 odb   = "$database"
-gds   = "build/flow/final.gds"
+gds   = "$flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
