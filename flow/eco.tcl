@@ -11,17 +11,25 @@ read_constraints
 unset_dont_use [get_lib_cells $hold_cells]
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# The resizer needs layer RC for its wire length limits, although the routed
+# nets are timed from the extraction.
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
 
 # ---------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so both corners read one SPEF.
-proc extract {name} {
-  global rcx_rules out_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/$name.spef
+# The extraction runs on a saved database in a session of its own, because
+# it drops the router's patches from the database in memory. ASAP7 has one
+# set of extraction rules, so both corners read one SPEF.
+proc extract {name database} {
+  global out_dir
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $out_dir/$name.spef
+  exec openroad -exit -no_init -no_splash -log $out_dir/${name}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow $out_dir/$name.spef
   read_spef -corner fast $out_dir/$name.spef
 }
@@ -49,59 +57,150 @@ proc net_pins {} {
   return $pins
 }
 
-extract route
+extract route $out_dir/route.odb
 report_slack $out_dir/eco_slack_before.txt
 set hold_before [hold_slack]
 puts [format "Hold: worst slack %.1f ps before the ECO" $hold_before]
 
 # ---------------------------------------------------------------------------
+# Port buffers, OCC arming branches and long clock leaves
+# ---------------------------------------------------------------------------
+
+set before [net_pins]
+global_route -start_incremental
+
+# The clock ports drive the OCC gate and its control flops directly, and
+# each scan output comes straight from its scan_en gate. Each gets a buffer
+# at its pin, so that the outside sees one known cell.
+foreach port {adc_clk dmd_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [pin_centre $bterm] x y
+  insert_buffer_at port_$port $port_clock_buffer $net [$net getITerms] $x $y
+}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lassign [pin_centre $bterm] x y
+    insert_buffer_at port_[regsub -all {\W} [$bterm getName] _] $port_output_buffer [$bterm getNet] {} $x $y
+  }
+}
+
+# Each OCC's scan_en synchronizer sat at the end of the scan enable tree,
+# 1.2 ns behind the pin, and shift timing allows 1 ns inside the block for
+# that crossing. Its first flop gets a branch of its own from a buffer at the
+# pin. The flow constraints keep scan_clk apart from the functional clocks,
+# so this path is set by construction here and measured by the sign-off in
+# shift.
+set scan_enable [$block findBTerm scan_en]
+lassign [pin_centre $scan_enable] x y
+foreach occ {u_occ_adc u_occ_dmd} {
+  set first [lindex [lmap inst [$block getInsts] {
+    expr {[string match "$occ.u_scan_en_sync.sync_first*" [$inst getName]] ? $inst : [continue]}
+  }] 0]
+  insert_buffer_at ${occ}_arming $arming_buffer [$scan_enable getNet] [list [$first findITerm D]] $x $y
+}
+
+# The hclk tree clusters its few sinks loosely, and three of its leaf nets
+# span 110 to 190 um, from the register banks to the coefficient write
+# enables beside the macros, with 121 ps of clock slew at TT. The sinks of
+# such a net are grouped by area, and every group but the one nearest the
+# driver gets a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $clock_span_limit} {
+    continue
+  }
+  set groups [dict create]
+  set centres [dict create]
+  set cell [expr {round($clock_group_size * $dbu)}]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend groups [list [expr {$x / $cell}] [expr {$y / $cell}]] [list $iterm $x $y]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set nearest ""
+  set nearest_distance 1e18
+  dict for {key members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    dict set centres $key [list $x $y]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $key
+      set nearest_distance $distance
+    }
+  }
+  dict for {key members} $groups {
+    if {$key eq $nearest} {
+      continue
+    }
+    lassign [dict get $centres $key] x y
+    insert_buffer_at clock_split_[incr split] $clock_split_buffer $net [lmap member $members {lindex $member 0}] $x $y
+  }
+}
+puts "ECO: $split clock leaf groups given a buffer of their own"
+
+global_connect
+puts "ECO: port buffers and OCC arming branches inserted"
+
+# ---------------------------------------------------------------------------
 # Repair round
 # ---------------------------------------------------------------------------
 
-set setup_before [worst_slack -max]
-set electrical [electrical_violations]
-puts "ECO: $electrical slew and capacitance violations before the ECO"
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical == 0} {
-  puts "ECO: no violation, database unchanged"
-} else {
-  set before [net_pins]
+# The new nets have no wires yet, so the repair always runs, on global
+# route estimates for them.
+repair_ties
+repair_design
+repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
+repair_timing -setup -max_passes $route_repair_passes
+detailed_placement
+check_placement
+global_connect
 
-  global_route -start_incremental
-
-  repair_ties
-
-  repair_design
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
-  repair_timing -setup -max_passes $route_repair_passes
-  detailed_placement
-  check_placement
-  global_connect
-
-  # A net whose pins changed or moved loses its wires and is routed anew.
-  set after [net_pins]
-  set changed 0
-  dict for {name entries} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
+# A net whose pins changed or moved loses its wires and is routed anew.
+set after [net_pins]
+set changed 0
+dict for {name entries} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
+    incr changed
   }
-  puts "ECO: $changed nets to route again"
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-
-  set_routing_layers -signal $signal_layers
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $out_dir/eco_drc.rpt \
-    -verbose 1
-  check_routing eco
-  global_connect
-  extract eco
 }
+puts "ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+
+set_routing_layers -signal $signal_layers
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $out_dir/eco_drc.rpt \
+  -verbose 1
+check_routing eco
+global_connect
+write_db $out_dir/eco_routed.odb
+extract eco $out_dir/eco_routed.odb
+file delete $out_dir/eco_routed.odb
 elapsed "repair round"
 
 # ---------------------------------------------------------------------------

@@ -34,3 +34,39 @@ proc check_routing {stage} {
 proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+
+# A buffer between a net and some of its loads. With no loads given, it goes
+# between the net's driver and every load, which for an output port means
+# between the logic and the pin.
+proc insert_buffer_at {name master_name net loads x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block net_$name]
+  if {[llength $loads] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm Y] connect $net
+  } else {
+    $new_net setSigType [$net getSigType]
+    foreach load $loads {
+      $load disconnect
+      $load connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

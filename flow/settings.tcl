@@ -156,6 +156,14 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # Finishing
 # ---------------------------------------------------------------------------
 
+# Port buffers, OCC arming branches and clock leaf splits of the ECO
+set port_clock_buffer     BUFx16f_ASAP7_75t_SL
+set port_output_buffer    BUFx4_ASAP7_75t_R
+set arming_buffer         BUFx8_ASAP7_75t_R
+set clock_span_limit      90
+set clock_group_size      40
+set clock_split_buffer    BUFx4_ASAP7_75t_SL
+
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}
 foreach flavour {R L SL} {

@@ -32,4 +32,9 @@ Each run that decided something has a record here. Figures are at SS
    route-2   d4738dc   same pass to GDS on an earlier RTL snapshot: 0 router
                        markers, adc +10.8 ps, dmd +7.8 ps, hold +2.5 ps;
                        clock insertion and skew fail
+   cts-3     02a9b80   OCC control flops on their gate's net, register files
+                       on repeated branches; adc flops 273 to 293 ps
+   route-3   02a9b80   to GDS with the clock plan: 0 router markers, adc
+                       +6.1 ps, dmd +19.5 ps, hold +5.0 ps, clock report
+                       passes; trial sign-off finds three faults
    ========  ========  ======================================================
