@@ -63,7 +63,7 @@ set hold_before [hold_slack]
 puts [format "Hold: worst slack %.1f ps before the ECO" $hold_before]
 
 # ---------------------------------------------------------------------------
-# Port buffers and OCC arming branches
+# Port buffers, OCC arming branches and long clock leaves
 # ---------------------------------------------------------------------------
 
 set before [net_pins]
@@ -100,6 +100,63 @@ foreach occ {u_occ_adc u_occ_dmd} {
   insert_buffer_at ${occ}_arming $arming_buffer [$scan_enable getNet] [list [$first findITerm D]] $x $y
 }
 
+# The hclk tree clusters its few sinks loosely, and three of its leaf nets
+# span 110 to 190 um, from the register banks to the coefficient write
+# enables beside the macros, with 121 ps of clock slew at TT. The sinks of
+# such a net are grouped by area, and every group but the one nearest the
+# driver gets a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $clock_span_limit} {
+    continue
+  }
+  set groups [dict create]
+  set centres [dict create]
+  set cell [expr {round($clock_group_size * $dbu)}]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend groups [list [expr {$x / $cell}] [expr {$y / $cell}]] [list $iterm $x $y]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set nearest ""
+  set nearest_distance 1e18
+  dict for {key members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    dict set centres $key [list $x $y]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $key
+      set nearest_distance $distance
+    }
+  }
+  dict for {key members} $groups {
+    if {$key eq $nearest} {
+      continue
+    }
+    lassign [dict get $centres $key] x y
+    insert_buffer_at clock_split_[incr split] $clock_split_buffer $net [lmap member $members {lindex $member 0}] $x $y
+  }
+}
+puts "ECO: $split clock leaf groups given a buffer of their own"
 
 global_connect
 puts "ECO: port buffers and OCC arming branches inserted"
@@ -114,67 +171,6 @@ repair_ties
 repair_design
 repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
 repair_timing -setup -max_passes $route_repair_passes
-
-# The hclk tree clusters its few sinks loosely, and some of its leaf nets
-# reach from the register banks to the coefficient write enables beside the
-# macros, up to 150 um from their driver, with 117 to 121 ps of clock slew
-# at TT. The sinks of a clock net that reaches further than clock_span_limit
-# are grouped by area, and every group gets a buffer of its own but the one
-# nearest the driver, when that lies within a group's size of it.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || [llength $sinks] == 0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set span [tcl::mathfunc::max {*}[lmap x $xs y $ys {expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}}]]
-  if {$span <= $clock_span_limit} {
-    continue
-  }
-  set groups [dict create]
-  set centres [dict create]
-  set cell [expr {round($clock_group_size * $dbu)}]
-  foreach iterm $sinks x $xs y $ys {
-    dict lappend groups [list [expr {$x / $cell}] [expr {$y / $cell}]] [list $iterm $x $y]
-  }
-  set nearest ""
-  set nearest_distance 1e18
-  dict for {key members} $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-    dict set centres $key [list $x $y]
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $key
-      set nearest_distance $distance
-    }
-  }
-  dict for {key members} $groups {
-    lassign [dict get $centres $key] x y
-    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    if {$key eq $nearest && $distance <= $clock_group_size} {
-      continue
-    }
-    lassign [dict get $centres $key] x y
-    insert_buffer_at clock_split_[incr split] $clock_split_buffer $net [lmap member $members {lindex $member 0}] $x $y
-  }
-}
-puts "ECO: $split clock leaf groups given a buffer of their own"
-
 detailed_placement
 check_placement
 global_connect
