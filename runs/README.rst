@@ -37,4 +37,9 @@ Each run that decided something has a record here. Figures are at SS
    route-3   02a9b80   to GDS with the clock plan: 0 router markers, adc
                        +6.1 ps, dmd +19.5 ps, hold +5.0 ps, clock report
                        passes; trial sign-off finds three faults
+   func-3    a8d14a6   stopped-clock fixes, 12 bench runs; coverage 99.4%
+                       and 98.5%, mutants 29 of 30 and 18 of 20
+   route-4   a8d14a6   RTL at freeze to GDS with the ECO of 9822fbb: setup
+                       +8.1 ps, hold +6.3 ps, IR drop 2.7%; whole sign-off
+                       with one clock slew pin open (``final.png``)
    ========  ========  ======================================================

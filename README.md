@@ -19,63 +19,73 @@ clocks, resets, floorplan, budgets) and `doc/interface.rst` (ports,
 registers, bus outcomes). Faults found in the plan and their fixes are listed
 in `doc/design_review.rst`.
 
-![Placed design](runs/place.png)
+![Routed design](runs/final.png)
 
-Placement of run cts-2 (commit 5007da5): filter bank in green, FFT in blue,
-slice buffer in purple, lane in gold, register banks in teal, clock cells in
-magenta, register files in orange with their halos.
+The routed block of run route-4 (commit a8d14a6 RTL), drawn from its GDS:
+M2 in blue, M3 green, M4 orange, M5 red. The register files are the white
+outlines along the north and south edges (filter bank) and at mid-height
+(slice buffer); the platform ships no layout for them.
 
 ## Status
 
 The figures below come from the runs recorded in `runs/`, each named with
-its commit. The RTL and bench figures are from commits c0fed25 and e9f5d75,
-the physical figures from the flow of commits 74bea4e and 5007da5. The first
-detailed route stopped on off-track clock pins (route-1). The second pass,
-with the pins fixed (cts-2), was routed to GDS only on an earlier RTL
-snapshot (route-2), so no routed database of this commit's RTL exists yet.
+its commit. RTL, bench, coverage and mutant figures are from commit a8d14a6
+(run func-3), the physical and sign-off figures from run route-4: the RTL of
+commit a8d14a6 through the flow of commit 02a9b80 to detailed route, and
+the ECO, fill and stream of commit 9822fbb. The whole sign-off of route-4
+(`signoff run signoff/verdin_ddc.toml -j 3 --record`, with extracted
+parasitics and 5% OCV in func, shift and capture at SS, TT and FF) first
+passed 26 checks and failed three: one hclk clock pin over the slew limit, a
+stale pending row for the gate-level runs, and the clean run of the clock
+report's planted fault, which read placement estimates. With the last two
+mended in the configuration (commit cc61ce3), the second whole run on the
+same database ended **SIGNOFF OPEN**: 28 checks passed, and the only miss is
+the clock slew pin listed in `tb/pending`. Its figures are in
+`runs/signoff.csv`. The design is therefore not yet signed off.
 
 ### Targets against measured figures
 
 | Target (specification section 10) | Limit | Measured | Run |
 |---|---|---|---|
-| adc_clk setup, SS, after the clock tree | 0 ps | -2.8 ps (2 endpoints) | cts-2 |
-| dmd_clk setup, SS, after the clock tree | 0 ps | +3.3 ps | cts-2 |
-| hclk setup, SS, after the clock tree | 0 ps | +1370.1 ps | cts-2 |
-| adc_clk and dmd_clk setup after global route (first pass) | 0 ps | -1.7 ps, +0.2 ps | route-1 |
-| setup at FF, hold at SS and FF, shift and capture modes | 0 ps | not measured | |
-| adc_clk insertion delay, func | 350 ps | 303.0 ps at the flops (tree report) | cts-2 |
-| dmd_clk insertion delay, func | 350 ps | 347.5 ps at the flops (tree report) | cts-2 |
-| insertion and skew in shift and capture, skew in func | 350 ps, 80 ps | not measured | |
-| SLVT share | 32% | 5.2% | cts-2 |
-| outline | 1.6:1 | 217.8 x 136.1 um, 1.60:1 | place-2 |
-| utilization at start | 46% | 42.9% plus 3.0% hold reserve | place-2 |
-| routing layers | M1 to M7 | M2 to M7 in global route, no overflow | route-1 |
-| slew, capacitance and fanout limits | 0 misses | 0 after the tree | cts-2 |
-| static IR drop per rail | 3% | not measured | |
-| cells after synthesis | 159,000 (1.5 x 106,000) | 73,382 (first synthesis 88,880) | place-2 |
-| macros | 14 | 14 | place-2 |
-| lane capacity | 844 MS/s | 1000.0 MS/s | func-1 |
-| line and branch coverage | 90% | 99.4%, 98.5% | func-1 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | func-2 |
+| setup, func and capture, worst of all clocks, SS / TT / FF | 0 ps | +8.1 / +187.8 / +263.0 ps | route-4 |
+| setup at SS by clock, adc_clk / dmd_clk / hclk (ECO report) | 0 ps | +10.9 / +8.1 / +1432.6 ps | route-4 |
+| hold, every mode, SS / TT / FF | 0 ps | +27.0 / +15.1 / +6.3 ps | route-4 |
+| setup in shift, SS / TT / FF | 0 ps | +369.6 / +537.3 / +626.7 ps | route-4 |
+| adc_clk insertion, func and capture (max over flops and register files) | 350 ps | 302.9 ps | route-4 |
+| dmd_clk insertion, func and capture | 350 ps | 327.0 ps | route-4 |
+| skew adc / dmd / hclk, func | 80 ps | 65.8 / 49.9 / 64.5 ps | route-4 |
+| skew in shift (scan_clk) adc / dmd / hclk | 80 ps | 65.8 / 49.9 / 64.5 ps | route-4 |
+| OCC control flops, insertion | 350 ps | 26.6 ps (adc), 27.4 ps (dmd) | route-4 |
+| clock slew at register pins, TT | 60 ps | 117.4 ps on one hclk pin, open | route-4 |
+| SLVT share | 32% | 5.4% | route-4 |
+| outline | 1.6:1 | 217.8 x 136.1 um, 1.600:1 | route-4 |
+| utilization at start | 46% | 45.8% with 3.0% hold strips | route-4 |
+| routing layers | M1 to M7 | M2 to M7, 0 router markers | route-4 |
+| static IR drop VDD / VSS | 3% | 2.21% / 2.66% (13.9 / 16.8 mV) | route-4 |
+| power at SS, workload run | none | 123.3 mW, of which 91.2 mW register files | route-4 |
+| cells after synthesis | 159,000 (1.5 x 106,000) | 73,460 (first synthesis 88,880) | route-4 |
+| cells after routing | none | 81,930 | route-4 |
+| macros | 14 | 14 | route-4 |
+| lane capacity | 844 MS/s | 1000.0 MS/s | func-3 |
+| line and branch coverage | 90% | 99.4%, 98.5% | func-3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | func-3 |
 
 ### Closed
 
-- Specification, interface and review table; bit-accurate model and ten vector cases, including saturation.
-- Full RTL: every unit of the plan at full size, 14 register files, two OCCs.
-- Top-level bench of ten runs, all passing, with coverage and mutants in CI.
-- Mode constraints (func, shift, capture) and the flow's own SDC, with a clock check that fails on a missing clock in any mode.
-- Flow through synthesis, floorplan, power grid (supply pins on the M7 straps), placement, scan stitching (8 chains), clock trees with the register files on register-tree leaves, and global route without overflow.
-- Own checks: OCC pulse simulation, four-state X check, SLVT share, floorplan, scan shift and clock insertion scripts, each seen to fail on a planted fault.
+- Specification, interface and review table (DR-01 to DR-24, all with a fix); bit-accurate model and ten vector cases.
+- Full RTL with 14 register files and two OCCs. **RTL freeze is declared at commit a8d14a6.** After it, an RTL change needs a reason from a report, a review or a failing test.
+- Top-level bench of twelve runs and two unit benches (stopped clocks across transfers and the slice buffer clear), all passing; coverage and mutants in CI.
+- Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with OCC control flops on their gate's net and register files on repeated branches, global and detailed route, a scripted ECO (port buffers, OCC arming branches, clock leaf split, hold and setup repair), fill and stream.
+- Whole sign-off of the routed design in func, shift and capture (route-4). Timing, electrical, routing, DRC (on the 62 of 308 windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, equivalence with the synthesis and with the RTL, structure and gate-level runs all pass.
+- Own checks of the final database, each seen to fail on a planted fault: OCC pulses over 50 shift-to-capture switches per domain, four-state X check, SLVT share, clock insertion and skew in every mode, scan shift through all 8 chains, floorplan. `make signoff` runs them with the sign-off.
 
 ### Open
 
-- Detailed routing, fill and GDS of the committed RTL: the first attempt stopped on off-track clock pins (route-1). The second pass reached a GDS with no router markers and positive setup and hold (route-2), but on an RTL snapshot whose lane files differ from the committed ones, so it must be run again on this commit.
-- Clock insertion and skew fail on that routed snapshot: adc_clk up to 408.7 ps with 117 ps skew, hclk skew 181 ps (route-2, listed in `tb/pending`).
-- The whole `signoff run` in func, shift and capture at SS, FF and TT, with power, IR drop, DRC and LVS, has not run.
-- The clock insertion and skew report and the scan shift simulation have not run on the final netlist.
-- Gate-level simulation fails for two bench reasons (40 of 80 runs pass, listed in `tb/pending`): the bench checks the east port before the first reset has acted, so runs from random starts fail at 1.25 ns, and the occ run makes bus accesses while scan_en is high, which the stitched netlist turns into shifts.
-- Two stopped-clock cases found by reading the RTL and not yet simulated (design review DR-23 and DR-24).
-- RTL freeze is not declared, because the routed runs have not yet been read.
+- One hclk register clock pin (`u_regs.coef_wen[5]`) has 117 ps of clock slew at TT against 60 ps (`tb/pending`): a buffer 149 um away drives it alone. A trial ECO that split clock nets by their sinks' distance from the driver gave it a buffer of its own; the sign-off's clock check then passed, but the project's clock report measured 86 ps of hclk skew against 80, that flop at 245.8 ps and the coefficient files' write clocks at 159.8 ps. The fix needs the hclk register-file branches raised in the same ECO; the committed ECO is the one of route-4.
+- The farthest history files cannot reach the planned 40 ps clock lead over the median adc flop; they arrive up to 33 ps after it, inside the skew limit (`runs/cts-3.rst`).
+- Synthesis is not byte-repeatable (net names in `fft_sdf`), so every synthesis reruns the flow from the floorplan.
+- Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them.
+- The insertion delay and skew are measured by the project's report at SS only; the sign-off's own clock figures cover TT and FF.
 
 ## Layout of the repository
 
@@ -83,10 +93,10 @@ snapshot (route-2), so no routed database of this commit's RTL exists yet.
 |---|---|
 | `rtl/` | Verilog, one module per file; `nco_table.v` is generated by `scripts/gen_sine_table.py` |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
-| `tb/` | top-level self-checking testbench, register-file models, pending list |
+| `tb/` | top-level self-checking testbench, unit benches (`tb/unit/`), register-file models, pending list |
 | `constraints/` | one SDC per mode (func, shift, capture), the flow's SDC, crossings and the clock check |
 | `flow/` | Yosys script and OpenROAD stage scripts, driven by the `Makefile` |
-| `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion) |
+| `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion) and `own_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run records, layout picture and report excerpts |
 
@@ -101,15 +111,17 @@ of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `.ci/run` is the test command. It runs from a clean checkout (build/ must
 not be a link) and ends with `N passed, N failed`. It runs the sign-off's
-lock, design and bench checks, synthesis, the OCC, X and SLVT checks, the
-flow to placement, the early sign-off of the placed database, the clock
-check in every mode, scan stitching and the floorplan check.
+lock, design, bench, coverage and mutant checks, the two unit benches,
+synthesis, the OCC, X and SLVT checks, the flow to placement, the early
+sign-off of the placed database, the clock check in every mode, scan
+stitching and the floorplan check.
 
 Flow stages are make targets, each saving a database under `build/flow/`
 and rerun only when the content of its inputs changes:
 
     make synth floorplan pdn place scan cts grt route eco fill final THREADS=8
 
-The sign-off is run from the project root:
-
-    signoff run signoff/verdin_ddc.toml
+`make signoff` builds the design to GDS and then runs the whole sign-off
+(`signoff run signoff/verdin_ddc.toml -j 3 --record`) and the own checks on
+the final database (`scripts/own_checks.sh`). It takes about two hours on
+8 threads to the GDS and one more for the sign-off, and runs outside CI.
