@@ -30,13 +30,10 @@ check() {
   fi
 }
 
-# The clock report reads the routed parasitics, from the ECO when it made
-# any, else from the detailed route.
+# The ECO stage always extracts its routed database, so the clock report
+# reads that SPEF, as the planted clock fault of the sign-off does.
 flow=$(dirname "$database")
-spef=$flow/route.spef
-if [ -f "$flow/eco.spef" ] && [ "$flow/eco.spef" -nt "$flow/route.spef" ]; then
-  spef=$flow/eco.spef
-fi
+spef=$flow/eco.spef
 
 check occ_pulses   scripts/occ_sim.sh "$database"
 check xprop        scripts/xprop_sim.sh "$database"
