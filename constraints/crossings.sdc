@@ -10,9 +10,9 @@
 # status and slice buffer paths fall inside one clock there. No such path is
 # captured in shift. Each ends either on the D pin of a scan flop, whose SE
 # is scan_en and selects SI, or on a synchronizer first stage, which is kept
-# out of the chains and drives only the next stage's D pin. The floorplan
-# script holds every other flop to a scan flop on scan_en, and the crossings
-# check of sign-off holds each first stage to its single load.
+# out of the chains and drives only the next stage's D pin. The script
+# shift_hold_cuts.tcl proves this on the netlist for every pin that a hold
+# cut from a register ends on, as these constraints make the cuts.
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

@@ -41,6 +41,7 @@ check slvt_share   python3 scripts/slvt_share.py "$database"
 check clock_report env CLOCK_REPORT_DESIGN="$database" CLOCK_REPORT_SPEF="$spef" \
   openroad -exit -no_init -no_splash scripts/clock_report.tcl
 check scan_shift   scripts/scan_shift_sim.sh "$database"
+check shift_cuts   env SHIFT_CUTS_DESIGN="$database" openroad -exit -no_init -no_splash scripts/shift_hold_cuts.tcl
 check floorplan    python3 scripts/check_floorplan.py --start "$flow/floorplan.odb" --placed "$flow/place.odb" \
   --scan "$flow/scan.odb" --modules "$flow/synth_modules.txt"
 

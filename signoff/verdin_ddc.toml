@@ -188,6 +188,12 @@ says    = "expects {scan_clk}"
 needs   = ["build/flow/synth.v"]
 
 [[fault]]
+patch   = "tests/faults/shift_hold_cut_on_chain.patch"
+command = "env SHIFT_CUTS_DESIGN=build/flow/final.odb openroad -exit -no_init -no_splash scripts/shift_hold_cuts.tcl"
+says    = "SHIFT CUTS FAIL"
+needs   = ["build/flow/final.odb"]
+
+[[fault]]
 name    = "squeezed_core"
 build   = "tests/faults/plant_database.py squeezed_core build/flow/floorplan.odb build/flow/floorplan.odb && tests/faults/plant_database.py squeezed_core build/flow/place.odb build/flow/place.odb"
 command = "scripts/check_floorplan.py"
