@@ -3,31 +3,14 @@
 # occ_sim.sh   OCC capture pulses in a zero-delay netlist simulation
 # ===========================================================================
 
-set -u
-netlist=${1:?usage: scripts/occ_sim.sh NETLIST}
-project=$(cd "$(dirname "$0")/.." && pwd)
-design=$(basename "$netlist")
-work=$project/build/checks/occ_sim/${design%.*}
-mkdir -p "$work"
-
-fail() {
-  echo "occ_sim: $1"
-  echo "OCC FAIL"
-  exit 1
-}
-
-# A database is read through its netlist.
-if [[ $netlist == *.odb ]]; then
-  python3 "$project/scripts/netlist_cells.py" verilog "$netlist" "$work/netlist.v" || fail "no netlist from $netlist"
-  netlist=$work/netlist.v
-fi
-[ -f "$netlist" ] || fail "$netlist not found"
+sim_name=occ_sim
+sim_verdict="OCC FAIL"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # ---------------------------------------------------------------------------
-# Cell models and root nets
+# OCC root nets
 # ---------------------------------------------------------------------------
 
-python3 "$project/scripts/netlist_cells.py" models "$netlist" "$work/cells.v" || fail "no cell models"
 python3 "$project/scripts/netlist_cells.py" roots "$netlist" > "$work/roots.txt" || fail "no OCC roots"
 
 # Escaped names end at a space, so the pin follows one.

@@ -3,31 +3,14 @@
 # scan_shift_sim.sh   Shift test of the stitched scan chains
 # ===========================================================================
 
-set -u
-netlist=${1:?usage: scripts/scan_shift_sim.sh NETLIST}
-project=$(cd "$(dirname "$0")/.." && pwd)
-design=$(basename "$netlist")
-work=$project/build/checks/scan_shift_sim/${design%.*}
-mkdir -p "$work"
-
-fail() {
-  echo "scan_shift_sim: $1"
-  echo "SCAN FAIL"
-  exit 1
-}
-
-# A database is read through its netlist.
-if [[ $netlist == *.odb ]]; then
-  python3 "$project/scripts/netlist_cells.py" verilog "$netlist" "$work/netlist.v" || fail "no netlist from $netlist"
-  netlist=$work/netlist.v
-fi
-[ -f "$netlist" ] || fail "$netlist not found"
+sim_name=scan_shift_sim
+sim_verdict="SCAN FAIL"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # ---------------------------------------------------------------------------
 # Chains traced in the netlist
 # ---------------------------------------------------------------------------
 
-python3 "$project/scripts/netlist_cells.py" models "$netlist" "$work/cells.v" || fail "no cell models"
 python3 "$project/scripts/netlist_cells.py" chains "$netlist" > "$work/chains.txt" || fail "chains not traced"
 
 arguments=()

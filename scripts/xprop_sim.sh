@@ -3,27 +3,9 @@
 # xprop_sim.sh   Unknown control outputs in a four-state netlist simulation
 # ===========================================================================
 
-set -u
-netlist=${1:?usage: scripts/xprop_sim.sh NETLIST}
-project=$(cd "$(dirname "$0")/.." && pwd)
-design=$(basename "$netlist")
-work=$project/build/checks/xprop_sim/${design%.*}
-mkdir -p "$work"
-
-fail() {
-  echo "xprop_sim: $1"
-  echo "XPROP FAIL"
-  exit 1
-}
-
-# A database is read through its netlist.
-if [[ $netlist == *.odb ]]; then
-  python3 "$project/scripts/netlist_cells.py" verilog "$netlist" "$work/netlist.v" || fail "no netlist from $netlist"
-  netlist=$work/netlist.v
-fi
-[ -f "$netlist" ] || fail "$netlist not found"
-
-python3 "$project/scripts/netlist_cells.py" models "$netlist" "$work/cells.v" || fail "no cell models"
+sim_name=xprop_sim
+sim_verdict="XPROP FAIL"
+source "$(dirname "$0")/netlist_sim.sh"
 
 # Every flop starts at X, as Icarus leaves it.
 iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb \
