@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/common.tcl
+source flow/routing.tcl
 
 load_stage scan {slow fast}
 read_constraints
@@ -200,26 +201,6 @@ proc flop_arrivals {root_name clock} {
   return [lsort -real $arrivals]
 }
 
-# A clock buffer between a net and some of its loads, at a given place
-proc insert_clock_buffer {name master_name parent loads x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  foreach load $loads {
-    if {[$load getNet] ne "NULL"} {
-      $load disconnect
-    }
-    $load connect $net
-  }
-  [$inst findITerm A] connect $parent
-  [$inst findITerm Y] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 set root_clocks {adc_root adc_clk dmd_root dmd_clk hclk_root hclk}
 
 # ---------------------------------------------------------------------------
@@ -229,10 +210,10 @@ set root_clocks {adc_root adc_clk dmd_root dmd_clk hclk_root hclk}
 # A 25 fF register file clock pin, and its wire to the macro row, slows
 # every leaf below the tree net that it hangs on. Each root therefore gets a
 # macro branch of its own: one buffer on the root net, and from it a chain
-# for each register file and clock to the pins. Pad buffers ahead of each branch buffer bring its pins
-# macro_clock_lead ahead of the median flop. That keeps the write and read
-# address paths' hold margin and gives the read data paths the lead for
-# setup.
+# for each register file and clock to the pins. Pad buffers ahead of each
+# branch bring its pins macro_clock_lead ahead of the median flop. That keeps
+# the write and read address paths' hold margin and gives the read data paths
+# the lead for setup.
 set groups [dict create]
 foreach entry $macro_clocks {
   lassign $entry name pin root
@@ -256,7 +237,8 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]] {
       lassign [[$iterm getInst] getLocation] x y
     }
   }
-  set buffer [insert_clock_buffer clkbuf_macro_$root $macro_root_buffer $root_net {} $x $y]
+  set buffer [insert_buffer_at clkbuf_macro_$root $macro_root_buffer $root_net {} $x $y \
+    clknet_clkbuf_macro_$root]
   dict set branch_roots $root [list [[$buffer findITerm Y] getNet] $x $y]
 }
 
@@ -277,8 +259,9 @@ dict for {key pins} $groups {
   incr index
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
     set fraction [expr {double($stage - 1) / $stages}]
-    set buffer [insert_clock_buffer clkbuf_macro_${index}_$stage $macro_branch_buffer $net $loads \
-      [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}]]
+    set buffer [insert_buffer_at clkbuf_macro_${index}_$stage $macro_branch_buffer $net $loads \
+      [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}] \
+      clknet_clkbuf_macro_${index}_$stage]
     set loads [list [$buffer findITerm A]]
   }
   dict set branches $key [list [$buffer findITerm A] 0 "" $stages]
@@ -305,7 +288,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       set goal [expr {max([dict get $targets $root] - $macro_clock_window, [dict get $floors $root])}]
       if {$at_pin < $goal} {
         lassign [dict get $branch_roots $root] net x y
-        set pad [insert_clock_buffer clkbuf_macro_pad_[incr pads] $macro_pad_buffer [$head getNet] [list $head] $x $y]
+        incr pads
+        set pad [insert_buffer_at clkbuf_macro_pad_$pads $macro_pad_buffer [$head getNet] [list $head] $x $y \
+          clknet_clkbuf_macro_pad_$pads]
         set head [$pad findITerm A]
         incr count
         incr padded

@@ -81,7 +81,7 @@ foreach port {adc_clk dmd_clk} {
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
     lassign [pin_centre $bterm] x y
-    insert_buffer_at port_[regsub -all {\W} [$bterm getName] _] $port_output_buffer [$bterm getNet] {} $x $y
+    insert_driver_buffer port_[regsub -all {\W} [$bterm getName] _] $port_output_buffer [$bterm getNet] $x $y
   }
 }
 
@@ -99,6 +99,110 @@ foreach occ {u_occ_adc u_occ_dmd} {
   }] 0]
   insert_buffer_at ${occ}_arming $arming_buffer [$scan_enable getNet] [list [$first findITerm D]] $x $y
 }
+
+# A clock sink placed far from its leaf driver, such as a write enable flop
+# pulled beside its register file, hangs on a long wire of its own: in
+# route-4 one hclk flop 149 um from its driver had 117 ps of clock slew at
+# TT. Such a sink moves to the nearest buffer of the same clock source, and
+# a driver left without loads is removed. A buffer that drives a register
+# file clock pin is passed over: behind that 25 fF pin, two flops hung on a
+# coefficient file's write clock branch had 74 ps of slew at TT. The sink's
+# arrival then follows its new branch, and the clock report checks the
+# domain's skew.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The first cell above a clock net that is not a buffer, or the port
+proc clock_source {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {!$drives_macro} {
+    lappend clock_buffers [list $inst [clock_source $net]]
+  }
+}
+set moved 0
+set reach [expr {round($clock_reach_limit * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set source [clock_source $net]
+    set best ""
+    set best_distance $reach
+    foreach entry $clock_buffers {
+      lassign $entry inst inst_source
+      if {$inst_source ne $source || $inst eq $driver_inst} {
+        continue
+      }
+      lassign [$inst getLocation] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no buffer of $source within $clock_reach_limit um of [$sink getName]"
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "ECO: %s moved from %s to %s, %.1f um away" [$sink getName] \
+      [$driver_inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr moved
+  }
+  if {[$net getITermCount] == 1 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: $moved distant clock sinks moved to a nearer buffer"
 
 # The hclk tree clusters its few sinks loosely, and three of its leaf nets
 # span 110 to 190 um, from the register banks to the coefficient write

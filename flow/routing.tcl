@@ -1,5 +1,5 @@
 # ===========================================================================
-# routing.tcl   Checks shared by the routing and ECO stages
+# routing.tcl   Procedures shared by the tree, routing and ECO stages
 # ===========================================================================
 
 # Router markers and nets left without wires after a detailed route. The
@@ -35,32 +35,46 @@ proc electrical_violations {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# A buffer between a net and some of its loads. With no loads given, it goes
-# between the net's driver and every load, which for an output port means
-# between the logic and the pin.
-proc insert_buffer_at {name master_name net loads x y} {
+# A buffer at (x, y) between a net and some of its loads, which move to a
+# new net of the net's signal type, named net_<name> unless a name is given.
+# With no loads, the new net waits for loads that the caller connects.
+proc insert_buffer_at {name master_name net loads x y {new_name ""}} {
+  if {$new_name eq ""} {
+    set new_name net_$name
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block $new_name]
+  $new_net setSigType [$net getSigType]
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A buffer at (x, y) between a net's driver and all of its loads, which for
+# an output port means between the logic and the pin
+proc insert_driver_buffer {name master_name net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block net_$name]
-  if {[llength $loads] == 0} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $new_net
-      }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
     }
-    [$inst findITerm A] connect $new_net
-    [$inst findITerm Y] connect $net
-  } else {
-    $new_net setSigType [$net getSigType]
-    foreach load $loads {
-      $load disconnect
-      $load connect $new_net
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
   }
+  [$inst findITerm A] connect $new_net
+  [$inst findITerm Y] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst

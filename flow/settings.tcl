@@ -160,6 +160,7 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 set port_clock_buffer     BUFx16f_ASAP7_75t_SL
 set port_output_buffer    BUFx4_ASAP7_75t_R
 set arming_buffer         BUFx8_ASAP7_75t_R
+set clock_reach_limit     100
 set clock_span_limit      90
 set clock_group_size      40
 set clock_split_buffer    BUFx4_ASAP7_75t_SL
