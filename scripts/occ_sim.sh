@@ -24,7 +24,7 @@ echo "Roots: $(tr '\n' ' ' < "$work/roots.txt")(output Y)"
 # Simulation
 # ---------------------------------------------------------------------------
 
-iverilog -g2012 -o "$work/occ.vvp" -I "$work" -s occ_tb \
+iverilog -g2012 -o "$work/occ.vvp" -I "$work" -I "$project/tests/common" -s occ_tb \
   "$project/tests/occ/occ_tb.v" "$netlist" "$work/cells.v" \
   "$project"/tb/models/fakeregfile_*.v > "$work/build.log" 2>&1 || { cat "$work/build.log"; fail "build failed"; }
 vvp -n "$work/occ.vvp" > "$work/sim.log" 2>&1

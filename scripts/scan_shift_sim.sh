@@ -24,7 +24,7 @@ echo "Chains from the netlist (index, flops, inverting): $(paste -sd';' "$work/c
 # Simulation
 # ---------------------------------------------------------------------------
 
-iverilog -g2012 -o "$work/scan.vvp" -s scan_shift_tb \
+iverilog -g2012 -o "$work/scan.vvp" -I "$project/tests/common" -s scan_shift_tb \
   "$project/tests/scan/scan_shift_tb.v" "$netlist" "$work/cells.v" \
   "$project"/tb/models/fakeregfile_*.v > "$work/build.log" 2>&1 || { cat "$work/build.log"; fail "build failed"; }
 vvp -n "$work/scan.vvp" "${arguments[@]}" > "$work/sim.log" 2>&1

@@ -8,7 +8,7 @@ sim_verdict="XPROP FAIL"
 source "$(dirname "$0")/netlist_sim.sh"
 
 # Every flop starts at X, as Icarus leaves it.
-iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb \
+iverilog -g2012 -o "$work/xprop.vvp" -I "$project/tests/common" -s xprop_tb \
   "$project/tests/xprop/xprop_tb.v" "$netlist" "$work/cells.v" \
   "$project"/tb/models/fakeregfile_*.v > "$work/build.log" 2>&1 || { cat "$work/build.log"; fail "build failed"; }
 vvp -n "$work/xprop.vvp" > "$work/sim.log" 2>&1

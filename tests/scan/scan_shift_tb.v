@@ -9,60 +9,31 @@ module scan_shift_tb;
   localparam integer CHAINS  = 8;
   localparam integer PATTERN = 64;
 
-  reg       adc_clk = 1'b0;
-  reg       dmd_clk = 1'b0;
-  reg       hclk = 1'b0;
-  reg       scan_clk = 1'b0;
-  reg       test_mode = 1'b0;
-  reg       scan_en = 1'b0;
-  reg [7:0] scan_in = 8'd0;
-
-  wire        out_valid;
-  wire [11:0] out_i;
-  wire [11:0] out_q;
-  wire [2:0]  out_ctx;
-  wire [31:0] hrdata;
-  wire        hreadyout;
-  wire        hresp;
-  wire [7:0]  scan_out;
+  reg        adc_clk = 1'b0;
+  reg        dmd_clk = 1'b0;
+  reg        hclk = 1'b0;
+  reg        scan_clk = 1'b0;
+  reg        test_mode = 1'b0;
+  reg        scan_en = 1'b0;
+  reg [7:0]  scan_in = 8'd0;
+  reg        adc_rst_n = 1'b0;
+  reg [19:0] adc_data = 20'd0;
+  reg        adc_frame = 1'b0;
+  reg        dmd_rst_n = 1'b0;
+  reg        out_ready = 1'b1;
+  reg        hresetn = 1'b0;
+  reg        hsel = 1'b0;
+  reg [11:0] haddr = 12'd0;
+  reg [1:0]  htrans = 2'd0;
+  reg        hwrite = 1'b0;
+  reg [2:0]  hsize = 3'd0;
+  reg        hready = 1'b1;
+  reg [31:0] hwdata = 32'd0;
+  reg        occ_adc_double = 1'b0;
+  reg        occ_dmd_double = 1'b0;
 
   // The OCCs need their functional clocks to see scan_en.
-  always #444.45 adc_clk = ~adc_clk;
-  always #500 dmd_clk = ~dmd_clk;
-  always #2000 hclk = ~hclk;
-
-  verdin_ddc dut (
-    .adc_clk        (adc_clk),
-    .adc_rst_n      (1'b0),
-    .adc_data       (20'd0),
-    .adc_frame      (1'b0),
-    .dmd_clk        (dmd_clk),
-    .dmd_rst_n      (1'b0),
-    .out_valid      (out_valid),
-    .out_ready      (1'b1),
-    .out_i          (out_i),
-    .out_q          (out_q),
-    .out_ctx        (out_ctx),
-    .hclk           (hclk),
-    .hresetn        (1'b0),
-    .hsel           (1'b0),
-    .haddr          (12'd0),
-    .htrans         (2'd0),
-    .hwrite         (1'b0),
-    .hsize          (3'd0),
-    .hready         (1'b1),
-    .hwdata         (32'd0),
-    .hrdata         (hrdata),
-    .hreadyout      (hreadyout),
-    .hresp          (hresp),
-    .scan_clk       (scan_clk),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .occ_adc_double (1'b0),
-    .occ_dmd_double (1'b0)
-  );
+  `include "netlist_dut.vh"
 
   // ---------------------------------------------------------------------------
   // Chains from the netlist, by plusargs

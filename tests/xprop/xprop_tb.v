@@ -60,53 +60,24 @@ module xprop_tb;
   reg [1:0]  htrans = 2'd0;
   reg        hwrite = 1'b0;
   reg [31:0] hwdata = 32'd0;
+  reg [19:0] adc_data = 20'd0;
+  reg        adc_frame = 1'b0;
+  reg        out_ready = 1'b1;
+  reg [2:0]  hsize = 3'd2;
+  reg        test_mode = 1'b0;
+  reg        scan_en = 1'b0;
+  reg [7:0]  scan_in = 8'd0;
+  reg        occ_adc_double = 1'b0;
+  reg        occ_dmd_double = 1'b0;
 
-  wire        out_valid;
-  wire [11:0] out_i;
-  wire [11:0] out_q;
-  wire [2:0]  out_ctx;
-  wire [31:0] hrdata;
-  wire        hreadyout;
-  wire        hresp;
-  wire [7:0]  scan_out;
+  // The bus runs back to back: each transfer waits for the last one's
+  // hreadyout.
+  wire       hready;
 
-  always #444.45 adc_clk = ~adc_clk;
-  always #500 dmd_clk = ~dmd_clk;
-  always #2000 hclk = ~hclk;
+  `include "netlist_dut.vh"
+  assign hready = hreadyout;
+
   always #5000 scan_clk = ~scan_clk;
-
-  verdin_ddc dut (
-    .adc_clk        (adc_clk),
-    .adc_rst_n      (adc_rst_n),
-    .adc_data       (20'd0),
-    .adc_frame      (1'b0),
-    .dmd_clk        (dmd_clk),
-    .dmd_rst_n      (dmd_rst_n),
-    .out_valid      (out_valid),
-    .out_ready      (1'b1),
-    .out_i          (out_i),
-    .out_q          (out_q),
-    .out_ctx        (out_ctx),
-    .hclk           (hclk),
-    .hresetn        (hresetn),
-    .hsel           (hsel),
-    .haddr          (haddr),
-    .htrans         (htrans),
-    .hwrite         (hwrite),
-    .hsize          (3'd2),
-    .hready         (hreadyout),
-    .hwdata         (hwdata),
-    .hrdata         (hrdata),
-    .hreadyout      (hreadyout),
-    .hresp          (hresp),
-    .scan_clk       (scan_clk),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (8'd0),
-    .scan_out       (scan_out),
-    .occ_adc_double (1'b0),
-    .occ_dmd_double (1'b0)
-  );
 
   // ---------------------------------------------------------------------------
   // Outputs, each sampled on its own clock
