@@ -41,5 +41,8 @@ Each run that decided something has a record here. Figures are at SS
                        and 98.5%, mutants 29 of 30 and 18 of 20
    route-4   a8d14a6   RTL at freeze to GDS with the ECO of 9822fbb: setup
                        +8.1 ps, hold +6.3 ps, IR drop 2.7%; whole sign-off
-                       with one clock slew pin open (``final.png``)
+                       with one clock slew pin open
+   route-5   f85b080   same tree and routing, ECO moves three distant clock
+                       sinks; hclk skew 50.8 ps, clock slew 36.9 ps;
+                       SIGNOFF PASS (``final.png``)
    ========  ========  ======================================================

@@ -19,7 +19,7 @@ with ``--only lock,design,bench,coverage,mutants``.
    bench runs                       10, all pass    12, all pass
    RTL simulation, all runs         about 4 s       4.5 s
    lane_msps                        1000.0          1000.0
-   lines, branches covered          99.4%, 98.5%   99.4%, 98.5%
+   lines, branches covered          99.4%, 98.5%    99.4%, 98.5%
    mutants caught, all              29 of 30        29 of 30
    mutants caught, control          19 of 20        18 of 20
    ===============================  ==============  ==============

@@ -2,17 +2,17 @@
 .. route-4.rst   Committed RTL to GDS, ECO and whole sign-off
 .. ===========================================================================
 
-===================================================
+====================================================
 route-4: Committed RTL to GDS and the Whole Sign-off
-===================================================
+====================================================
 
 The RTL of commit a8d14a6 (transfer tag and held slice buffer reset) ran
 from synthesis to placement, scan, the tree, global and detailed route with
 the flow of commit 02a9b80, at ``THREADS=8``, from an RTL copy taken at that
 commit. The ECO, fill and stream then ran with the flow of commit 9822fbb,
 which adds the port buffers, the OCC arming branches, the clock leaf split
-and the extraction in a session of its own. ``final.png`` is the stream of
-this run (M2 blue, M3 green, M4 orange, M5 red).
+and the extraction in a session of its own. Route-5 has the same routed
+design with another ECO; ``final.png`` is its stream.
 
 .. table:: route-4 figures, SS, 5% OCV, flow parasitics
 
