@@ -165,13 +165,6 @@ if {![info exists ::env(CLOCK_CHECK_DESIGN)] || ![info exists ::env(CLOCK_CHECK_
   exit 1
 }
 
-foreach {name value} {FLOW_OUT build/flow THREADS 1} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-source flow/settings.tcl
-
 set design_file $::env(CLOCK_CHECK_DESIGN)
 set mode $::env(CLOCK_CHECK_MODE)
 set sdc_file constraints/$mode.sdc
@@ -182,19 +175,7 @@ foreach file [list $design_file $sdc_file] {
   }
 }
 
-foreach library [concat $slow_libs $macro_libs] {
-  read_liberty $library
-}
-if {[file extension $design_file] eq ".odb"} {
-  read_db $design_file
-} else {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_verilog $design_file
-  link_design verdin_ddc
-}
+source scripts/read_design.tcl
 
 set ::clock_tree_built 1
 puts "clock_check $mode: $design_file with $sdc_file"

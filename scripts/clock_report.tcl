@@ -73,26 +73,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
 # ---------------------------------------------------------------------------
 
 set mode $::env(CLOCK_REPORT_MODE)
-foreach {name value} {FLOW_OUT build/flow THREADS 2} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-source flow/settings.tcl
-
-if {[file extension $design_file] eq ".odb"} {
-  read_db $design_file
-} else {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_verilog $design_file
-  link_design verdin_ddc
-}
-foreach library [concat $slow_libs $macro_libs] {
-  read_liberty $library
-}
+source scripts/read_design.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
