@@ -164,6 +164,7 @@ foreach net [$block getNets] {
   }
   set driver_inst [$driver getInst]
   lassign [$driver_inst getLocation] driver_x driver_y
+  set moved_here 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK"} {
       continue
@@ -196,19 +197,21 @@ foreach net [$block getNets] {
     puts [format "ECO: %s moved from %s to %s, %.1f um away" [$sink getName] \
       [$driver_inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
     incr moved
+    incr moved_here
   }
-  if {[$net getITermCount] == 1 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+  if {$moved_here > 0 && [$net getITermCount] == 1 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    set clock_buffers [lsearch -all -inline -not -index 0 -exact $clock_buffers $driver_inst]
     odb::dbInst_destroy $driver_inst
     odb::dbNet_destroy $net
   }
 }
 puts "ECO: $moved distant clock sinks moved to a nearer buffer"
 
-# The hclk tree clusters its few sinks loosely, and three of its leaf nets
-# span 110 to 190 um, from the register banks to the coefficient write
-# enables beside the macros, with 121 ps of clock slew at TT. The sinks of
-# such a net are grouped by area, and every group but the one nearest the
-# driver gets a buffer of its own.
+# The hclk tree clusters its few sinks loosely: in route-3 three of its leaf
+# nets spanned 110 to 190 um, from the register banks to the coefficient
+# write enables beside the macros, with 121 ps of clock slew at TT. The
+# sinks of such a net are grouped by area, and every group but the one
+# nearest the driver gets a buffer of its own.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
