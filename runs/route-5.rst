@@ -45,6 +45,11 @@ file pin itself at 55.3 ps. Buffers that drive a file pin are therefore
 passed over; the chosen ones drive only the next repeater of a file
 branch.
 
+Commit d9ea6e1 then took a removed driver out of the candidates and left
+lone buffers alone where nothing had moved. Its ECO, run again on this
+routed database at 8 threads, wrote an ``eco.odb`` byte-identical to this
+run's.
+
 .. table:: route-5 figures, SS, 5% OCV, flow parasitics
 
    ==============================  ========================================

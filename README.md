@@ -39,7 +39,8 @@ RTL of commit a8d14a6, synthesised, placed and stitched in route-4 (flow of
 commit 02a9b80, whose inputs to those stages are unchanged since), then the
 tree, routing, ECO, fill and stream of the flow of commit f85b080 at 8
 threads. The tree and routed databases came out byte-identical to
-route-4's; the ECO now moves three distant hclk clock sinks. The whole
+route-4's; the ECO now moves three distant hclk clock sinks, and the ECO of
+commit d9ea6e1 writes the same database byte for byte. The whole
 sign-off (`signoff run signoff/verdin_ddc.toml -j 3 --record`, extracted
 parasitics and 5% OCV in func, shift and capture at SS, TT and FF) ran on
 the final database of route-5 in 51 minutes. It started on the tree of
