@@ -46,8 +46,9 @@ parasitics and 5% OCV in func, shift and capture at SS, TT and FF) ran on
 the final database of route-5 in 51 minutes. It started on the tree of
 commit f85b080 with `tb/pending` emptied; the netlist bench change of
 commit 70a5ebe landed while it ran, before its faults check. Its figures are
-in `runs/signoff.csv`. Later commits change documentation and the project's
-own checks, and leave the design and its constraints as they were.
+in `runs/signoff.csv`. Later commits change documentation, the project's
+own checks and the ECO named above, and leave the design and its
+constraints as they were.
 
 ### Targets against measured figures
 
