@@ -142,8 +142,11 @@ The exceptions check still notes that the five hold cuts inside scan_clk
 need the project's proof; ``scripts/shift_hold_cuts.tcl`` is that proof,
 and it passes on this database. The deck ran on the 62 windows that the
 sign-off draws and left 31,055 markers in the 15 rules that it does not
-judge; the other windows were not checked. ``final.png`` is the stream of
-this run.
+judge. Two further draws of 62 windows each (``--only drc --seed 2`` and
+``--seed 3`` on the same GDS) passed as well, with 29,904 and 30,464
+unjudged markers; how far the three draws overlap was not measured, and
+windows that none of them drew were not checked. ``final.png`` is the
+stream of this run.
 
 A make from a clean checkout synthesises again. Synthesis numbers some
 internal nets of ``u_fft.u_s3`` and ``u_fft.u_split`` differently from run

@@ -84,7 +84,7 @@ constraints as they were.
 - Full RTL with 14 register files and two OCCs. **RTL freeze is declared at commit a8d14a6.** After it, an RTL change needs a reason from a report, a review or a failing test.
 - Top-level bench of twelve runs and two unit benches (stopped clocks across transfers and the slice buffer clear), all passing; coverage and mutants in CI.
 - Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with OCC control flops on their gate's net and register files on repeated branches, global and detailed route, a scripted ECO (port buffers, OCC arming branches, distant clock sinks moved to nearer buffers, clock leaf split, hold and setup repair), fill and stream.
-- Whole sign-off of the routed design in func, shift and capture (route-5): **SIGNOFF PASS**. Timing, clocks, electrical, routing, DRC (on the 62 of 308 windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs and the nine planted faults all pass.
+- Whole sign-off of the routed design in func, shift and capture (route-5): **SIGNOFF PASS**. Timing, clocks, electrical, routing, DRC (on the 62 of 308 windows that the sign-off draws, and on two further draws of 62 with other seeds), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs and the nine planted faults all pass.
 - Own checks of the final database, each seen to fail on a planted fault: OCC pulses over 50 shift-to-capture switches per domain, four-state X check, SLVT share, clock insertion and skew in every mode, scan shift through all 8 chains, the proof of the hold cuts inside scan_clk in shift (`scripts/shift_hold_cuts.tcl`), floorplan. `make signoff` runs them with the sign-off.
 - The five crossing hold cuts that fall inside scan_clk in shift, which the sign-off leaves to the project, are proved on the netlist: each ends on a scan flop's D pin with SE from scan_en through buffers, or on a synchronizer first stage that drives only such D pins (616 endpoints in route-5).
 
