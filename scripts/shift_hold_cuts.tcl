@@ -15,7 +15,7 @@
 #   - the D pin of a flop outside the chains whose output drives, through
 #     buffers and inverters alone, only D pins of the first kind.
 # The script wraps set_false_path, sources the shift constraints, and proves
-# this for every pin that a hold cut ends on. Any other endpoint, a cut that
+# this for every pin that a hold cut (a false path without -setup) ends on. Any other endpoint, a cut that
 # names no pin, or no cut at all is a failure.
 
 if {![info exists ::env(SHIFT_CUTS_DESIGN)]} {
@@ -32,9 +32,11 @@ source scripts/read_design.tcl
 
 rename set_false_path shift_cuts_set_false_path
 set hold_cuts {}
+# A false path without -setup cuts the hold check, whether or not it says
+# -hold.
 proc set_false_path {args} {
   global hold_cuts
-  if {"-hold" in $args && "-setup" ni $args} {
+  if {"-setup" ni $args} {
     lappend hold_cuts [list [info script] $args]
   }
   uplevel 1 [linsert $args 0 shift_cuts_set_false_path]
@@ -191,7 +193,6 @@ proc endpoint_fault {iterm} {
 
 set failures 0
 set proved 0
-set counts [dict create]
 foreach cut $hold_cuts {
   lassign $cut file arguments
   set from [flag_value $arguments -from]
