@@ -97,3 +97,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_msps"
 min    = 844
+
+# Frozen outline. The 1.6:1 rectangle, long side west to east, in which the
+# standard cells of the frozen RTL after the scan flop swap, the 14 register
+# files and the taps fill 46% of the core at the floorplan: about 12,700 um2
+# of placed area in a core of about 27,660 um2, about 28,400 um2 of die with
+# its margin. The bound adds 0.7% for rounding to rows and sites. A reserve
+# for hold buffers comes out of the free 54%, not on top of the 46%.
+[[goal]]
+figure = "die_area_um2"
+max    = 28600
