@@ -57,6 +57,12 @@ abc -script $abc_script -constr $constraint_file {*}$liberty_args {*}$dont_use_a
 
 setundef -zero
 splitnets
+
+# splitnets adds the bit nets in the memory-address order of their parent
+# wires, which changes from run to run. Sort them by name before the nets
+# are cleaned and numbered.
+sort
+
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
