@@ -559,8 +559,10 @@ of the chains.
 9 Floorplan and Power
 =====================
 
-The core is a 1.6:1 rectangle with its long side west to east, sized from the
-current synthesis for 46% utilization after the scan flop swap. The register
+The core is a 1.6:1 rectangle with its long side west to east. The standard
+cells of the frozen RTL after the scan flop swap, the 14 register files and
+the taps fill 46% of it at the floorplan. The hold strips along the register
+files' pin edges, 3% of the core, come out of the free 54%. The register
 files have all their pins on one vertical edge (M4).
 
 The plan estimated 53,000 cells. The first synthesis of the full RTL gave
@@ -569,22 +571,29 @@ for scan flops. The lane then held about 46% of the cells, because its six
 contexts each keep their own Farrow and halfband state in flops.
 Restructuring the lane's mixer, halfband and Farrow for timing (carry-save
 products with one carry-propagate add per stage) brought the count to
-73,382 cells with 11,585 flops. The floorplan is sized from the current
-synthesis, and the sizes that follow from both counts are given in the
-table below.
+73,382 cells with 11,585 flops. The sizes of the frozen outline follow in
+the table below. The die adds a margin of 1.08 um on every side, and the
+outline is held to a die area of 28,600 um2.
 
-.. table:: Sizes from synthesis
+.. table:: Sizes of the frozen outline
 
-   ==============================  =================  ==================
-   Item                            First synthesis    After lane rewrite
-   ==============================  =================  ==================
-   standard cells after synthesis  88,880             73,382
-   cell area after the scan swap   12,255 um2         10,753 um2
-   register-file area              1,788 um2          1,788 um2
-   utilization, cells and macros   42.9%              42.9%
-   hold-buffer reserve             3.0%               3.0%
-   core                            230.3 x 143.9 um   217.8 x 136.1 um
-   ==============================  =================  ==================
+   ==============================  ===================
+   Item                            Frozen RTL
+   ==============================  ===================
+   standard cells after synthesis  73,460
+   cell area after the scan swap   10,763 um2
+   register-file area              1,788 um2
+   tap area                        156 um2
+   utilization at the floorplan    45.9%
+   hold strips, in the free area   3.0% of the core
+   core                            210.4 x 131.5 um
+   die                             212.6 x 133.7 um
+   ==============================  ===================
+
+Placement spreads the cells to a target density of their share of the free
+area plus 10 points, which leaves room for the tree, the repairs and the
+hold buffers. An earlier placement target of 62% packed the lane against
+the north registers and left the south-east of the east region empty.
 
 .. table:: Floorplan regions
 
@@ -621,8 +630,9 @@ gate.
 The register-file clock pins are also taken off before the tree. A 25 fF
 clock pin on a tree net slows every leaf below it, so each root instead gets
 a macro branch: one buffer on the root net and, from it, a chain of
-repeaters every 30 um to each file's clock pin. Unbuffered, 100 um of M5
-adds over 100 ps. Pad buffers at the root bring each file's pins 40 ps ahead
+repeaters every 50 um to each file's clock pin. Unbuffered, 100 um of M5
+adds over 100 ps, while a 50 um stage adds about 8 ps of wire to the
+repeater's own delay. Pad buffers at the root bring each file's pins 40 ps ahead
 of the median flop of the domain where the chain allows it. The farthest
 files cannot reach that lead, and their latest pin sets a floor 70 ps below
 it, under which no file's pins are left, so that the domain stays within its
@@ -644,7 +654,8 @@ it, under which no file's pins are left, so that the domain stays within its
                                            modes
    skew per domain                         80 ps
    SLVT share                              32% of cells
-   outline                                 1.6:1, 46% utilization at start
+   outline                                 1.6:1, 46% utilization at start,
+                                           die area 28,600 um2 at most
    routing layers                          M1 to M7
    static IR drop                          3% per rail
    lane capacity                           844 MS/s at least
@@ -652,3 +663,27 @@ it, under which no file's pins are left, so that the domain stays within its
 
 The lane needs 6 of the 7.11 dmd_clk cycles that a frame lasts, which leaves
 16% to drain a backlog after ``out_ready`` falls.
+
+10.1 Repair margins
+-------------------
+
+The flow repairs against the same uncertainty and OCV as the sign-off, plus
+the margins in the table below. They cover the spread between builds of the
+same RTL, not a difference between the tools. After the ECO's extraction,
+the flow's worst setup at SS and worst hold at FF equalled the sign-off's
+to 0.1 ps in two runs. Builds without a setup margin and with a 10 ps hold
+margin ended 6 to 8 ps of setup and 5 to 6 ps of hold above zero, because
+the repairs stop at the margin and the detailed route then moves each path
+(6 to 11 ps of setup gained and 5 to 12 ps of hold lost after global
+route).
+
+.. table:: Repair margins of the flow
+
+   ======================  ==========  ==========================================
+   Margin                  Value       Applied
+   ======================  ==========  ==========================================
+   setup                   10 ps       tree, global route and each ECO round
+   hold                    10 ps       tree, global route and each ECO round
+   ECO rounds              2           the second on the extracted wires of the
+                                       first, when either margin is not met
+   ======================  ==========  ==========================================

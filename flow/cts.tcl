@@ -313,13 +313,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 
+# The lead is the median flop's arrival less the pin's, so the plan asks
+# for macro_clock_lead and a negative lead is a late pin.
 set report [open $out_dir/cts_macro_clocks.txt w]
-puts $report [format "%-32s %-10s %-10s %9s %5s %9s %9s" "Register file" Pins Root Repeaters Pads "Pin (ps)" "Goal (ps)"]
+puts $report [format "%-32s %-10s %-10s %9s %5s %9s %9s %9s" "Register file" Pins Root Repeaters Pads \
+  "Pin (ps)" "Goal (ps)" "Lead (ps)"]
 dict for {key branch} $branches {
   lassign $key name root
   lassign $branch head count at_pin stages
-  puts $report [format "%-32s %-10s %-10s %9d %5d %9.1f %9.1f" $name [join [dict get $groups $key] ,] $root \
-    $stages $count $at_pin [dict get $targets $root]]
+  set median [expr {[dict get $targets $root] + $macro_clock_lead}]
+  puts $report [format "%-32s %-10s %-10s %9d %5d %9.1f %9.1f %9.1f" $name [join [dict get $groups $key] ,] $root \
+    $stages $count $at_pin [dict get $targets $root] [expr {$median - $at_pin}]]
 }
 close $report
 puts [exec cat $out_dir/cts_macro_clocks.txt]
@@ -348,7 +352,7 @@ puts [exec cat $out_dir/cts_tree.txt]
 unset_dont_use [get_lib_cells $hold_cells]
 
 repair_design
-repair_timing -setup -max_passes $cts_repair_passes
+repair_timing -setup -setup_margin $setup_margin -max_passes $cts_repair_passes
 elapsed "setup repair"
 repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
 elapsed "hold repair"

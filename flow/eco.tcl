@@ -269,46 +269,61 @@ global_connect
 puts "ECO: port buffers and OCC arming branches inserted"
 
 # ---------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ---------------------------------------------------------------------------
 
-# The new nets have no wires yet, so the repair always runs, on global
-# route estimates for them.
-repair_ties
-repair_design
-repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
-repair_timing -setup -max_passes $route_repair_passes
-detailed_placement
-check_placement
-global_connect
-
-# A net whose pins changed or moved loses its wires and is routed anew.
-set after [net_pins]
-set changed 0
-dict for {name entries} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# The new nets have no wires yet, so the first round always runs, on global
+# route estimates for them. Its detailed route cost a few ps of hold (6.3 ps
+# left of the 10 ps margin in route-5), so a second round repairs again on
+# the extracted wires of the first.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set hold [hold_slack]
+    set setup [worst_slack -max]
+    puts [format "ECO: round %d starts at setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    if {$hold >= $hold_margin && $setup >= $setup_margin} {
+      break
     }
-    incr changed
+    set before [net_pins]
+    global_route -start_incremental
   }
-}
-puts "ECO: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
-set_routing_layers -signal $signal_layers
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $out_dir/eco_drc.rpt \
-  -verbose 1
-check_routing eco
-global_connect
-write_db $out_dir/eco_routed.odb
-extract eco $out_dir/eco_routed.odb
-file delete $out_dir/eco_routed.odb
-elapsed "repair round"
+  repair_ties
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
+  repair_timing -setup -setup_margin $setup_margin -max_passes $route_repair_passes
+  detailed_placement
+  check_placement
+  global_connect
+
+  # A net whose pins changed or moved loses its wires and is routed anew.
+  set after [net_pins]
+  set changed 0
+  dict for {name entries} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "ECO: $changed nets to route again in round $round"
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+
+  set_routing_layers -signal $signal_layers
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $out_dir/eco_drc.rpt \
+    -verbose 1
+  check_routing eco
+  global_connect
+  write_db $out_dir/eco_routed.odb
+  extract eco $out_dir/eco_routed.odb
+  file delete $out_dir/eco_routed.odb
+  elapsed "repair round $round"
+}
 
 # ---------------------------------------------------------------------------
 # Reports

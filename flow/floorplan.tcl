@@ -107,17 +107,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps depend on the outline, so the size is found by a few passes. The
-# hold reserve is the strip area along the pin edges, counted at 3% of the
-# core inside the 46%.
-set core_height [expr {sqrt(($cell_area + $macro_area) / ($core_utilization - $hold_reserve) / $core_aspect)}]
+# Taps depend on the outline, so the size is found by a few passes. Cells,
+# macros and taps fill 46% of the core, and the hold strips along the pin
+# edges come out of the free 54%.
+set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set rows      [expr {int(ceil($core_height / $row_height))}]
   set width     [expr {$core_aspect * $rows * $row_height}]
   set taps      [expr {$rows * (ceil($width / $tap_distance) + 2)}]
   set tap_area  [expr {$taps * $tap_width * $row_height}]
   set used      [expr {$cell_area + $macro_area + $tap_area}]
-  set core_height [expr {sqrt($used / ($core_utilization - $hold_reserve) / $core_aspect)}]
+  set core_height [expr {sqrt($used / $core_utilization / $core_aspect)}]
 }
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
@@ -126,7 +126,7 @@ set core_area   [expr {$core_width * $core_height}]
 set strip_width [expr {ceil($hold_reserve * $core_area / $pin_edge / $site_width) * $site_width}]
 
 puts [format "Core: cells %.1f um2, macros %.1f um2, taps %.1f um2 (estimate)" $cell_area $macro_area $tap_area]
-puts [format "Core: %.3f x %.3f um, %.1f um2, utilization %.1f%% plus %.1f%% hold reserve" \
+puts [format "Core: %.3f x %.3f um, %.1f um2, utilization %.1f%% with %.1f%% of hold strips in the free area" \
   $core_width $core_height $core_area [expr {100 * $used / $core_area}] [expr {100 * $hold_reserve}]]
 puts [format "Core: hold strips %.3f um wide on %.1f um of pin edge" $strip_width $pin_edge]
 

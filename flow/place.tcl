@@ -53,6 +53,38 @@ set held [concat \
   [hold_at_pin u_occ_dmd. dmd_clk] \
   [hold_at_pin u_hclk_mux. hclk]]
 
+# The placer spreads cells only until no bin is fuller than its target, so
+# a target far above the cells' share of the free area crowds some regions
+# and leaves others empty. The target is that share plus room for the tree,
+# the repairs and the hold buffers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * [$block getDefUnits])}]
+set taken 0.0
+foreach inst [macros] {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+  set taken [expr {$taken + double($x1 - $x0) * ($y1 - $y0)}]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set taken [expr {$taken + double([$box getDX]) * [$box getDY]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $taken}]
+set place_density [expr {$cell_area / $free_area + $place_headroom}]
+puts [format "Placement: cells fill %.1f%% of the free area, target density %.2f" \
+  [expr {100 * $cell_area / $free_area}] $place_density]
+
 # Timing-driven placement is kept where it converges. Should it diverge,
 # the stage falls back to wirelength alone and says so in the log. The
 # placer's own buffering is undone, so that timing repair stays with the

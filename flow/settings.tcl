@@ -102,7 +102,7 @@ set m6_m7_cut_pitch  {0.078 0.078}
 
 # Clock nets start on M4, because adc_clk and dmd_clk enter on the side
 # pin layer. The tree itself is estimated on M5.
-set place_density       0.62
+set place_headroom      0.10
 set signal_layers       M2-M7
 set clock_layers        M4-M6
 set layer_adjustment    0.25
@@ -129,17 +129,28 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size     20
 set clock_cluster_diameter 50
+# A register file branch stage cost 22 to 24 ps at a 30 um pitch in route-5,
+# almost all of it in the repeater, so the far history files arrived 33 ps
+# after the median adc flop. At 50 um a stage adds about 8 ps of M5 wire and
+# the chain needs two stages fewer to the far corners.
 set macro_clock_lead       40
 set macro_clock_window     6
 set macro_root_buffer      BUFx16f_ASAP7_75t_SL
 set macro_branch_buffer    BUFx12f_ASAP7_75t_SL
 set macro_pad_buffer       BUFx4_ASAP7_75t_SL
-set macro_repeater_pitch   30
+set macro_repeater_pitch   50
 set macro_skew_limit       70
 set macro_rounds           10
 
+# Repair margins. The ECO's own figures after extraction equalled the
+# sign-off's in route-4 and route-5 (setup at SS, hold at FF), so the margins
+# cover the spread between builds rather than the tools: those two runs and
+# route-3 ended 6 to 8 ps of setup and 5 to 6 ps of hold above zero, with no
+# setup margin and a 10 ps hold margin. Detailed routing gained 6 to 11 ps of
+# setup over global routing and lost 5 to 12 ps of hold.
 set cts_repair_passes      1000
 set hold_cells             {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set setup_margin           10
 set hold_margin            10
 set hold_utilization       70
 
@@ -164,6 +175,7 @@ set clock_reach_limit     100
 set clock_span_limit      90
 set clock_group_size      40
 set clock_split_buffer    BUFx4_ASAP7_75t_SL
+set eco_rounds            2
 
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}

@@ -150,9 +150,9 @@ def check_utilization(block):
         if blockage.isSoft():
             box = blockage.getBBox()
             reserved += float(box.getDX()) * box.getDY()
-    start = (used + reserved) / core_area
-    detail = "%.1f%% of the core with %.1f%% in hold strips (cells, taps and macros %.1f%%)" % (
-        100 * start, 100 * reserved / core_area, 100 * used / core_area)
+    start = used / core_area
+    detail = "cells, taps and macros %.1f%% of the core, hold strips %.1f%% of it in the free area" % (
+        100 * start, 100 * reserved / core_area)
     if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
         return False, detail + ", target %.0f%% +- %.0f" % (100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE)
     return True, detail
