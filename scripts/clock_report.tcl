@@ -4,10 +4,16 @@
 
 # openroad -exit -no_init scripts/clock_report.tcl, from the project root,
 # with CLOCK_REPORT_DESIGN set to an .odb after clock tree synthesis or to a
-# netlist. Each mode is timed in a session of its own, because constraints
-# cannot be taken back once read.
+# netlist. The limits are judged at SS. TT and FF are printed for chip
+# integration and carry no verdict.
+#
+# Each mode and corner is timed in a session of its own, because
+# constraints cannot be taken back once read, and because OpenSTA with
+# several corners loaded can mix them in a generated clock's latency.
 
 set modes          {func shift capture}
+set corners        {SS TT FF}
+set judged_corner  SS
 set insertion_max  350.0
 set skew_max       80.0
 set limited_clocks {adc_clk dmd_clk}
@@ -20,47 +26,89 @@ if {![info exists ::env(CLOCK_REPORT_DESIGN)]} {
 set design_file $::env(CLOCK_REPORT_DESIGN)
 
 # ---------------------------------------------------------------------------
-# Table over all modes
+# Tables over all modes and corners
 # ---------------------------------------------------------------------------
 
 if {![info exists ::env(CLOCK_REPORT_MODE)]} {
-  set rows {}
+  set rows [dict create]
   set notes {}
   set failures 0
+
+  # The three corners of a mode run side by side, so that the report takes
+  # about as long as it did at SS alone.
   foreach mode $modes {
-    set ::env(CLOCK_REPORT_MODE) $mode
-    if {[catch {exec openroad -exit -no_init -no_splash [info script] 2>@1} output]} {
-      puts [join [lrange [split $output \n] end-20 end] \n]
-      puts "clock_report: the $mode session failed"
-      incr failures
+    set sessions {}
+    foreach corner $corners {
+      set ::env(CLOCK_REPORT_MODE) $mode
+      set ::env(CLOCK_REPORT_CORNER) $corner
+      lappend sessions $corner [open |[list openroad -exit -no_init -no_splash [info script] 2>@1] r]
     }
-    foreach line [split $output \n] {
-      if {[string match "ROW *" $line]} {
-        lappend rows [lrange $line 1 end]
-      } elseif {[string match "NOTE *" $line] && [lrange $line 1 end] ni $notes} {
-        lappend notes [lrange $line 1 end]
+
+    foreach {corner channel} $sessions {
+      set output [read $channel]
+      set found 0
+      foreach line [split $output \n] {
+        if {[string match "ROW *" $line]} {
+          lassign [lrange $line 1 end] row_mode row_corner clock domain pins earliest latest
+          dict set rows [list $row_mode $row_corner $clock $domain] [list $pins $earliest $latest]
+          incr found
+        } elseif {[string match "NOTE *" $line] && [lrange $line 1 end] ni $notes} {
+          lappend notes [lrange $line 1 end]
+        }
+      }
+      if {[catch {close $channel}] || $found == 0} {
+        puts [join [lrange [split $output \n] end-20 end] \n]
+        puts "clock_report: the $mode session at $corner failed"
+        incr failures
       }
     }
   }
-  unset ::env(CLOCK_REPORT_MODE)
+  unset ::env(CLOCK_REPORT_MODE) ::env(CLOCK_REPORT_CORNER)
 
   puts "Design $design_file"
+  puts ""
+  puts "Judged at $judged_corner"
   puts [format "%-8s %-9s %-9s %6s %10s %10s %8s  %s" Mode Clock Domain Pins "Min (ps)" "Max (ps)" "Skew" Verdict]
-  foreach row $rows {
-    lassign $row mode clock domain pins earliest latest
-    set skew [expr {$latest - $earliest}]
-    set verdict PASS
-    if {$skew > $skew_max || ($clock in $limited_clocks && $latest > $insertion_max)} {
-      set verdict FAIL
-      incr failures
+  set judged 0
+  foreach mode $modes {
+    foreach key [lsort [dict keys [dict filter $rows key [list $mode $judged_corner * *]]]] {
+      lassign [lrange $key 2 3] clock domain
+      lassign [dict get $rows $key] pins earliest latest
+      set skew [expr {$latest - $earliest}]
+      set verdict PASS
+      if {$skew > $skew_max || ($clock in $limited_clocks && $latest > $insertion_max)} {
+        set verdict FAIL
+        incr failures
+      }
+      incr judged
+      puts [format "%-8s %-9s %-9s %6d %10.1f %10.1f %8.1f  %s" $mode $clock $domain $pins $earliest $latest $skew $verdict]
     }
-    puts [format "%-8s %-9s %-9s %6d %10.1f %10.1f %8.1f  %s" $mode $clock $domain $pins $earliest $latest $skew $verdict]
   }
+
+  # TT and FF, not judged
+  puts ""
+  puts "Other corners, for chip integration, not judged"
+  puts [format "%-8s %-9s %-9s %-6s %6s %10s %10s %8s" Mode Clock Domain Corner Pins "Min (ps)" "Max (ps)" "Skew"]
+  foreach mode $modes {
+    set domains [lsort -unique [lmap key [dict keys [dict filter $rows key [list $mode * * *]]] {lrange $key 2 3}]]
+    foreach domain_key $domains {
+      foreach corner $corners {
+        set key [list $mode $corner {*}$domain_key]
+        if {$corner eq $judged_corner || ![dict exists $rows $key]} {
+          continue
+        }
+        lassign [dict get $rows $key] pins earliest latest
+        puts [format "%-8s %-9s %-9s %-6s %6d %10.1f %10.1f %8.1f" $mode {*}$domain_key $corner $pins $earliest $latest [expr {$latest - $earliest}]]
+      }
+    }
+  }
+
+  puts ""
   foreach note $notes {
     puts "Note: $note"
   }
-  puts "Limits: insertion of [join $limited_clocks { and }] at most $insertion_max ps, skew at most $skew_max ps in each domain"
-  if {$failures > 0 || [llength $rows] == 0} {
+  puts "Limits at $judged_corner: insertion of [join $limited_clocks { and }] at most $insertion_max ps, skew at most $skew_max ps in each domain"
+  if {$failures > 0 || $judged == 0} {
     puts "CLOCK REPORT FAIL"
     exit 1
   }
@@ -69,10 +117,14 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
 }
 
 # ---------------------------------------------------------------------------
-# One mode: libraries, design, constraints and wires
+# One mode at one corner: libraries, design, constraints and wires
 # ---------------------------------------------------------------------------
 
 set mode $::env(CLOCK_REPORT_MODE)
+set design_corner SS
+if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
+  set design_corner $::env(CLOCK_REPORT_CORNER)
+}
 source scripts/read_design.tcl
 
 set ::clock_tree_built 1
@@ -223,9 +275,9 @@ foreach pin $sinks {
 foreach key [lsort [dict keys $spans]] {
   lassign $key clock domain
   lassign [dict get $spans $key] count earliest latest
-  puts [format "ROW %s %s %s %d %.2f %.2f" $mode $clock $domain $count $earliest $latest]
+  puts [format "ROW %s %s %s %s %d %.2f %.2f" $mode $design_corner $clock $domain $count $earliest $latest]
 }
 if {$unclocked > 0 || $stray > 0 || [dict size $spans] == 0} {
-  puts "clock_report $mode: $unclocked pins without a clock, $stray outside every domain"
+  puts "clock_report $mode $design_corner: $unclocked pins without a clock, $stray outside every domain"
   exit 1
 }

@@ -1,0 +1,472 @@
+.. ===========================================================================
+.. integration.rst   Verdin-DDC notes for chip integration
+.. ===========================================================================
+
+=============================
+Verdin-DDC Integration Notes
+=============================
+
+1 Design
+========
+
+Verdin-DDC is a flat hard block in ASAP7, and the chip places four copies of
+it, one per polarization and half-band of the LNB. Each copy takes its
+samples and ``adc_clk`` from the converter on its west edge and streams
+baseband samples on ``dmd_clk`` to the demodulator cluster on its east edge.
+The AHB-Lite slave on ``hclk`` is on the north edge, and the scan and
+clock-controller pins are on the south edge. Function, clocks and resets are
+specified in Verdin-DDC Channelizer and Down-Converter (the block
+specification), and the ports and registers in Verdin-DDC Ports and
+Registers.
+
+Every measured figure in these notes comes from run route-5, whose final
+database passed the whole sign-off. The figure tables are written by
+``scripts/integration_tables.tcl`` from a final database, the parasitics that
+its ECO stage extracted and the report of a sign-off run on the same
+database. The script refuses a sign-off report whose input database has
+another SHA-256, and it fails when the clock report fails or a chain of the
+scan stage's list cannot be traced in the database. The tables are made
+again on the hand-off database with:
+
+.. code-block:: sh
+
+   INTEGRATION_DESIGN=build/flow/final.odb INTEGRATION_OUT=build/integration_tables.rst \
+     openroad -exit -no_init -no_splash scripts/integration_tables.tcl
+
+1.1 Hand-off views
+------------------
+
+``make views`` writes the views below into ``build/views`` from the final
+database. They were not read for these notes.
+
+.. table:: Hand-off views
+
+   =================  ====================================  =============================================
+   View               File                                  Contents
+   =================  ====================================  =============================================
+   abstract           ``verdin_ddc.lef``                    outline, pins and obstructions
+   timing model       ``verdin_ddc_<mode>_<corner>.lib``    func, shift and capture at SS, TT and FF
+   constraints        ``verdin_ddc_<mode>.sdc``             one standalone SDC per mode
+   layout             ``verdin_ddc.gds``                    register files as empty cells (section 7)
+   netlist            ``verdin_ddc.v``                      logical netlist
+   physical netlist   ``verdin_ddc_physical.v``             netlist for physical verification
+   parasitics         ``verdin_ddc_<corner>.spef``          one extraction per corner
+   =================  ====================================  =============================================
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its long side west to east. The outline of
+route-5 is given below.
+
+.. table:: Outline
+
+   ===============================  =======================================
+   Item                             Value
+   ===============================  =======================================
+   die, west to east                219.942 um
+   die, south to north              138.240 um
+   die area                         30404.8 um2
+   core, from the die's lower left  (1.080, 1.080) to (218.862, 137.160) um
+   core aspect ratio                1.600:1
+   register files                   14
+   signal routing layers            M2 to M7
+   ===============================  =======================================
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the die boundary, on M4 on the west and east edges
+and on M5 on the north and south edges. Positions are pin centres from the
+die's lower left corner, along y on the west and east edges and along x on
+the north and south edges. The bits of a bus are interleaved with their
+neighbours as the pin placer left them, so the order along an edge is taken
+from ``verdin_ddc.lef``. A bus whose bits lie more than 10 um apart is shown
+in two rows. The pins of route-5 are given below.
+
+.. table:: Signal pins by edge
+
+   =====  ==============  =========  ====  =====  =============  =========  =======
+   Edge   Port            Direction  Bits  Layer  Shape (um)     From (um)  To (um)
+   =====  ==============  =========  ====  =====  =============  =========  =======
+   west   adc_data[19:0]  input      20    M4     0.084 x 0.024  68.076     70.188
+   west   adc_frame       input      1     M4     0.084 x 0.024  68.268     68.268
+   west   adc_rst_n       input      1     M4     0.084 x 0.024  68.460     68.460
+   west   adc_clk         input      1     M4     0.096 x 0.024  69.132     69.132
+   north  hwdata[31:0]    input      32    M5     0.024 x 0.084  105.420    113.388
+   north  haddr[11:2]     input      10    M5     0.024 x 0.084  106.476    110.508
+   north  hrdata[31:0]    output     32    M5     0.024 x 0.084  106.572    112.332
+   north  hsel            input      1     M5     0.024 x 0.084  106.668    106.668
+   north  hreadyout       output     1     M5     0.024 x 0.084  107.532    107.532
+   north  hsize[2:0]      input      3     M5     0.024 x 0.084  108.780    111.948
+   north  hresp           output     1     M5     0.024 x 0.084  108.876    108.876
+   north  hwrite          input      1     M5     0.024 x 0.084  109.452    109.452
+   north  htrans[1]       input      1     M5     0.024 x 0.084  109.932    109.932
+   north  hclk            input      1     M5     0.024 x 0.096  109.980    109.980
+   north  hresetn         input      1     M5     0.024 x 0.084  110.700    110.700
+   north  hready          input      1     M5     0.024 x 0.084  111.084    111.084
+   north  htrans[0]       input      1     M5     0.024 x 0.084  136.140    136.140
+   north  haddr[1:0]      input      2     M5     0.024 x 0.084  136.236    136.332
+   east   out_valid       output     1     M4     0.084 x 0.024  67.692     67.692
+   east   out_q[11:0]     output     12    M4     0.084 x 0.024  67.788     70.380
+   east   out_i[11:0]     output     12    M4     0.084 x 0.024  68.172     70.476
+   east   out_ctx[2:0]    output     3     M4     0.084 x 0.024  69.036     69.900
+   east   dmd_clk         input      1     M4     0.096 x 0.024  69.132     69.132
+   east   out_ready       input      1     M4     0.084 x 0.024  69.324     69.324
+   east   dmd_rst_n       input      1     M4     0.084 x 0.024  70.572     70.572
+   south  scan_out[7:0]   output     8     M5     0.024 x 0.084  109.068    110.604
+   south  scan_in[7:0]    input      8     M5     0.024 x 0.084  109.356    110.508
+   south  occ_dmd_double  input      1     M5     0.024 x 0.084  109.932    109.932
+   south  scan_clk        input      1     M5     0.024 x 0.096  109.980    109.980
+   south  scan_en         input      1     M5     0.024 x 0.084  110.700    110.700
+   south  test_mode       input      1     M5     0.024 x 0.084  110.796    110.796
+   south  occ_adc_double  input      1     M5     0.024 x 0.084  110.892    110.892
+   =====  ==============  =========  ====  =====  =============  =========  =======
+
+``haddr[1:0]`` and ``htrans[0]`` are not read by the block, because it
+decodes word addresses only and ``htrans[1]`` alone starts a transfer. The
+pin placer therefore put them away from the rest of the bus. The chip can
+drive them as part of the bus.
+
+2.3 Wiring over the block
+-------------------------
+
+The block uses M1 to M7. Its signals are routed on M2 to M7, its rails are on
+M1 and M2 and its supply straps reach M7. Chip wiring can cross the block on
+M8 and M9 only.
+
+3 Clocks
+========
+
+3.1 Insertion delay
+-------------------
+
+The clock report (``scripts/clock_report.tcl``) measures the delay from each
+clock port to every flop and register-file clock pin. Pins are grouped by the
+root that drives them. ``adc`` and ``dmd`` are the pins behind each OCC's OR2
+root, ``hclk`` the pins behind the hclk mux, and ``occ_adc`` and ``occ_dmd``
+the nine control flops of each OCC, which hang on the functional clock ahead
+of its root. The figures are late arrivals of the rising edge with the 5%
+late derate, with a BUFx4_ASAP7_75t_R driving the clock port and the
+parasitics of the ECO stage at all three corners. Each mode and corner was
+timed in an OpenSTA session of its own.
+
+SS is held to the specification's limits, 350 ps of insertion for
+``adc_clk`` and ``dmd_clk`` in every mode and 80 ps of skew in each domain,
+and route-5 meets both. TT and FF carry no limit and are given for balancing
+the converter and demodulator trees. The insertion delay of route-5 is given
+below as the earliest and latest pin of each group.
+
+.. table:: Clock insertion delay, port to clock pin, min to max (ps)
+
+   =======  ========  =======  ====  ==============  ==============  ==============
+   Mode     Clock     Domain   Pins  SS              TT              FF
+   =======  ========  =======  ====  ==============  ==============  ==============
+   func     adc_clk   adc      5393  237.1 to 302.0  180.3 to 233.6  150.4 to 197.6
+   func     adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
+   func     dmd_clk   dmd      6050  277.3 to 327.1  207.5 to 247.8  169.3 to 205.5
+   func     dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
+   func     hclk      hclk     170   154.5 to 205.4  115.5 to 156.5  95.0 to 130.8
+   shift    adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
+   shift    dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
+   shift    scan_clk  adc      5393  304.8 to 369.7  234.0 to 287.3  196.7 to 243.8
+   shift    scan_clk  dmd      6050  342.8 to 392.7  259.5 to 299.8  213.9 to 250.1
+   shift    scan_clk  hclk     170   195.3 to 246.1  147.9 to 188.8  123.0 to 158.8
+   capture  adc_clk   adc      5393  237.1 to 302.0  180.3 to 233.6  150.4 to 197.6
+   capture  adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
+   capture  dmd_clk   dmd      6050  277.3 to 327.1  207.5 to 247.8  169.3 to 205.5
+   capture  dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
+   capture  scan_clk  hclk     170   195.3 to 246.1  147.9 to 188.8  122.2 to 157.9
+   =======  ========  =======  ====  ==============  ==============  ==============
+
+In shift, ``scan_clk`` reaches all three domains through the scan gate of
+each OCC and through the hclk mux. ``adc_clk`` and ``dmd_clk`` then reach
+only the OCC control flops, and both must keep running (section 6.2). A
+driver on a clock pin that differs from BUFx4_ASAP7_75t_R moves these
+figures by the difference in its delay and output slew.
+
+3.2 Reference edge of the port budgets
+--------------------------------------
+
+Every port budget counts from the mean clock arrival at the registers on the
+block's port paths, at each corner. A chip register that talks to a port of
+the block is balanced when its clock edge comes this long after the edge at
+the block's clock pin. The mean arrivals of the route-5 sign-off are given
+below for the clocks that the budgets of each mode name.
+
+.. table:: Mean clock arrival at the port registers (ps)
+
+   =======  ========  =====  =====  =====
+   Mode     Clock     SS     TT     FF
+   =======  ========  =====  =====  =====
+   func     adc_clk   242.7  180.8  148.3
+   func     dmd_clk   285.9  214.0  175.7
+   func     hclk      153.2  116.1  97.6
+   shift    scan_clk  327.0  247.1  204.6
+   capture  adc_clk   242.7  180.8  148.3
+   capture  dmd_clk   285.9  214.0  175.7
+   capture  scan_clk  190.7  146.0  123.0
+   =======  ========  =====  =====  =====
+
+4 Port Budgets
+==============
+
+The budgets are the ones that the mode constraints set and that
+``verdin_ddc_<mode>.sdc`` carries. An input delay is the time after the
+reference edge by which data is stable at the pin (max) and before which it
+must not change (min). An output delay is the time that the chip needs after
+the pin, setup included (max), and its hold requirement (min). The budgets
+are given below in ps.
+
+.. table:: Port budgets
+
+   =================  =========================================================  ========  ========  ========  ====================
+   Edge               Ports                                                      Clock     Input     Output    Modes
+                                                                                           max, min  max, min
+   =================  =========================================================  ========  ========  ========  ====================
+   west               ``adc_data``, ``adc_frame``                                adc_clk   430, 60             func, capture
+   east               ``out_ready``                                              dmd_clk   500, 0              func, capture
+   east               ``out_valid``, ``out_i``, ``out_q``, ``out_ctx``           dmd_clk             500, 0    func, capture
+   north              ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  hclk      1800, 0             func
+                      ``hsize``, ``hready``, ``hwdata``
+   north              ``hrdata``, ``hreadyout``, ``hresp``                       hclk                1800, 0   func
+   south              ``test_mode``, ``scan_en``, ``scan_in``,                   scan_clk  4000, 0             func, shift, capture
+                      ``occ_adc_double``, ``occ_dmd_double``
+   south              ``scan_out``                                               scan_clk            4000, 0   func, shift, capture
+   west, east, north  every port but ``adc_clk``, ``dmd_clk`` and the resets     scan_clk  4000, 0   4000, 0   shift
+   north              every port, ``hclk`` included                              scan_clk  4000, 0   4000, 0   capture
+   =================  =========================================================  ========  ========  ========  ====================
+
+Each budget assumes the conditions in the table below.
+
+.. table:: Conditions of the port budgets
+
+   ==============================  ============================================================
+   Item                            Assumed
+   ==============================  ============================================================
+   driver of every input           BUFx4_ASAP7_75t_R, clock inputs included
+   load on every output            10 fF
+   reference edge                  mean clock arrival at the port registers (section 3.2)
+   on-chip variation               5% early and late on cells and nets, 10% on register files
+   setup uncertainty               3% of the period (adc_clk 26.7, dmd_clk 30, hclk 120 and
+                                   scan_clk 300 ps)
+   hold uncertainty                8 ps
+   ==============================  ============================================================
+
+``adc_rst_n`` and ``dmd_rst_n`` are asserted asynchronously and released
+through each domain's reset synchronizer, so they need no timing relation to
+their clocks. Inside the block each reaches its synchronizer within 800 ps.
+``hresetn`` is the hclk domain's synchronous reset and has the north budget.
+
+5 Power
+=======
+
+5.1 Supply pins
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps over the M6
+straps. The M7 straps are the supply pins, so the chip lands its contacts on
+them from M8. A VSS strap and its VDD neighbour are 0.48 um apart. The supply
+pins of route-5 are given below.
+
+.. table:: Supply pins
+
+   ===  =====  ======  =========  ==========  =================  ==========  ================
+   Net  Layer  Straps  Direction  Width (um)  First centre (um)  Pitch (um)  Extent (um)
+   ===  =====  ======  =========  ==========  =================  ==========  ================
+   VDD  M7     20      vertical   0.544       4.104              10.800      1.071 to 137.169
+   VSS  M7     20      vertical   0.544       3.080              10.800      1.071 to 137.169
+   ===  =====  ======  =========  ==========  =================  ==========  ================
+
+5.2 Static IR drop
+------------------
+
+The route-5 sign-off computed the static drop at SS and 0.63 V in func,
+with the power of the bench's workload run and with ideal supplies on the
+block's 20 straps of each rail. The power of that run is given below. The
+register files take most of it, and their figure rests on the kit's
+typical-only view, so it is an estimate.
+
+.. table:: Power, workload run, func, SS
+
+   ================  ================
+   Item              Value
+   ================  ================
+   total             123.3 mW
+   register files    91.2 mW
+   leakage           2.7 mW
+   current from VDD  196 mA at 0.63 V
+   ================  ================
+
+The requirements allow 3% static drop per rail, and in a hierarchy that
+limit is shared out between the levels, because their drops add. The drop
+inside the block and what it leaves for the chip grid, from the bumps to the
+block's straps, are given below.
+
+.. table:: Static IR drop inside the block
+
+   ====  ===============  ============  ======================
+   Rail  Block            Limit         Left for the chip grid
+   ====  ===============  ============  ======================
+   VDD   2.21% (13.9 mV)  3% (18.9 mV)  0.79% (5.0 mV)
+   VSS   2.66% (16.8 mV)  3% (18.9 mV)  0.34% (2.1 mV)
+   ====  ===============  ============  ======================
+
+The chip grid must keep its own drop to every copy's straps within the last
+column, with all four copies and their neighbours drawing power. VSS is the
+tighter rail. Where the chip cannot hold its share on VSS, the block's share
+must be lowered, which needs a denser block grid and a new sign-off of the
+block.
+
+6 Resets and Test
+=================
+
+6.1 Resets
+----------
+
+Each domain has its own active-low reset, and a reset of one domain leaves
+the other two running. The exact release counts are in section 3.1 of the
+block specification. The resets are summarized below.
+
+.. table:: Resets
+
+   ===========  ======  ==============  ==================================================
+   Reset        Domain  Assertion       Release
+   ===========  ======  ==============  ==================================================
+   adc_rst_n    adc     asynchronous    three-flop synchronizer and two flops on adc_clk
+   dmd_rst_n    dmd     asynchronous    three-flop synchronizer and two flops on dmd_clk
+   hresetn      hclk    synchronous     synchronous to hclk, with the north budget
+   ===========  ======  ==============  ==================================================
+
+6.2 Test sequence
+-----------------
+
+The test protocol is specified in section 6 of Verdin-DDC Ports and
+Registers. The chip's test controller drives the block in the order below.
+
+#. With ``adc_rst_n``, ``dmd_rst_n`` and ``hresetn`` all asserted, raise
+   ``test_mode``. It changes only while all three resets are asserted.
+#. Set ``occ_adc_double`` and ``occ_dmd_double``. A 1 makes the OCC give a
+   launch and a capture pulse, and a 0 one pulse. Both stay static during the
+   test.
+#. Keep ``adc_clk`` and ``dmd_clk`` running at speed. Each OCC samples
+   ``scan_en`` through three flops on its own clock and arms again only after
+   it has seen ``scan_en`` high.
+#. Shift with ``scan_en`` high and ``scan_clk`` at up to 100 MHz. The scan
+   inputs are gated by ``scan_en`` inside the block, and ``scan_out`` reads 0
+   while ``scan_en`` is low.
+#. Lower ``scan_en`` to capture. Each OCC gives its pulses starting five of
+   its own cycles after its synchronizer sees the fall. The hclk logic
+   captures on a ``scan_clk`` pulse through the hclk mux.
+#. Wait at least 40 ns after the fall before raising ``scan_en`` again.
+#. To leave test mode, assert all three resets and lower ``test_mode``.
+
+``scan_en`` is timed like the other south inputs, against ``scan_clk`` with
+the budgets of section 4. It reaches the OCC synchronizers asynchronously.
+
+6.3 Scan chains
+---------------
+
+The eight chains are stitched by location inside their clock domains. Every
+link runs from a flop's QN to the next flop's SI, so the data is inverted at
+each flop. Reset synchronizers, OCC control flops and synchronizer first
+stages are on no chain. The full order is in ``verdin_ddc.v``. The chains of
+route-5 are given below, each traced from its scan input to its scan output.
+
+.. table:: Scan chains
+
+   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
+   Chain  Domain  Input       Output       Flops  First flop, at scan_in                                         Last flop, at scan_out
+   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
+   0      adc     scan_in[0]  scan_out[0]  1339   ``u_front.u_mac.g_tap[4].g_lane[1].product_sum[10]$_DFF_P_``   ``u_front.u_coef.coef_data[188]$_DFF_P_``
+   1      adc     scan_in[1]  scan_out[1]  1339   ``u_front.u_mac.g_tap[2].g_lane[1].product_carry[6]$_DFF_P_``  ``u_front.u_mac.g_tap[3].g_lane[3].product_carry[5]$_DFF_P_``
+   2      adc     scan_in[2]  scan_out[2]  1339   ``u_front.u_coef.coef_data[67]$_DFF_P_``                       ``u_front.u_coef.coef_data[116]$_DFF_P_``
+   3      adc     scan_in[3]  scan_out[3]  1338   ``u_front.u_mac.g_tap[3].g_lane[2].product_sum[14]$_DFF_P_``   ``u_select.word_2[33]$_DFFE_PP_``
+   4      dmd     scan_in[4]  scan_out[4]  2010   ``u_lane.u_nco.g_context[0].phase[4]$_DFF_P_``                 ``u_regs.u_dmd_bank.farrow_step[35]$_SDFFE_PP0P_``
+   5      dmd     scan_in[5]  scan_out[5]  2010   ``u_lane.u_halfband.hb_ctx[2]$_DFF_P_``                        ``u_lane.u_farrow.g_context[4].pos[7]$_DFF_P_``
+   6      dmd     scan_in[6]  scan_out[6]  2010   ``u_lane.u_out.entries[849]$_DFF_P_``                          ``u_lane.u_out.entries[441]$_DFF_P_``
+   7      hclk    scan_in[7]  scan_out[7]  156    ``u_regs.coef_wen[0]$_SDFF_PP0_``                              ``u_regs.u_dmd_transfer.bank_data[17]$_DFFE_PP_``
+   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
+
+7 Register Files
+================
+
+The 14 register files are the ASAP7 platform's ``fakeregfile_32x46`` and
+``fakeregfile_128x64``. The kit has only their abstract views, a LEF and one
+typical Liberty view, and no layout. ``verdin_ddc.gds`` therefore holds them
+as empty cells under their master names, and the block's DRC and LVS took
+them as black boxes. The chip must bring a layout of both masters that
+matches their LEF and merge it into these cells before its own DRC and LVS.
+Timing through them uses the typical view with a 10% derate, so every margin
+that rests on them is an estimate. The placements of route-5 are given below.
+
+.. table:: Register files
+
+   ==============================  ==================  ===========  =================  ==============
+   Instance                        Master              Orientation  Lower left (um)    Size (um)
+   ==============================  ==================  ===========  =================  ==============
+   u_front.u_coef.u_coef0.u_rf     fakeregfile_32x46   R0           (25.488, 118.800)  6.080 x 16.800
+   u_front.u_coef.u_coef1.u_rf     fakeregfile_32x46   R0           (58.158, 118.800)  6.080 x 16.800
+   u_front.u_coef.u_coef2.u_rf     fakeregfile_32x46   R0           (90.828, 118.800)  6.080 x 16.800
+   u_front.u_coef.u_coef3.u_rf     fakeregfile_32x46   R0           (90.828, 2.160)    6.080 x 16.800
+   u_front.u_coef.u_coef4.u_rf     fakeregfile_32x46   R0           (58.158, 2.160)    6.080 x 16.800
+   u_front.u_coef.u_coef5.u_rf     fakeregfile_32x46   R0           (25.488, 2.160)    6.080 x 16.800
+   u_front.u_history.u_hist0.u_rf  fakeregfile_32x46   MY           (1.080, 118.800)   6.080 x 16.800
+   u_front.u_history.u_hist1.u_rf  fakeregfile_32x46   MY           (35.910, 118.800)  6.080 x 16.800
+   u_front.u_history.u_hist2.u_rf  fakeregfile_32x46   MY           (68.580, 118.800)  6.080 x 16.800
+   u_front.u_history.u_hist3.u_rf  fakeregfile_32x46   MY           (68.580, 2.160)    6.080 x 16.800
+   u_front.u_history.u_hist4.u_rf  fakeregfile_32x46   MY           (35.910, 2.160)    6.080 x 16.800
+   u_front.u_history.u_hist5.u_rf  fakeregfile_32x46   MY           (1.080, 2.160)     6.080 x 16.800
+   u_slices.u_slice0.u_rf          fakeregfile_128x64  R0           (134.298, 71.280)  8.360 x 33.600
+   u_slices.u_slice1.u_rf          fakeregfile_128x64  R0           (134.298, 32.400)  8.360 x 33.600
+   ==============================  ==================  ===========  =================  ==============
+
+8 Margins and Open Items
+========================
+
+8.1 Margins
+-----------
+
+The worst slack of the route-5 sign-off, with extracted parasitics and 5%
+OCV, is given below in ps.
+
+.. table:: Worst slack, extracted parasitics, 5% OCV (ps)
+
+   =======  ========  ========  ========  =======  =======  =======
+   Mode     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+   =======  ========  ========  ========  =======  =======  =======
+   func     +8.1      +187.8    +263.6    +27.0    +15.1    +6.3
+   shift    +369.2    +537.3    +626.7    +27.0    +15.1    +6.3
+   capture  +8.1      +187.8    +263.6    +27.0    +15.1    +6.3
+   =======  ========  ========  ========  =======  =======  =======
+
+In route-5, setup at SS has 8.1 ps in the lane's scheduler on ``dmd_clk``.
+Hold at FF has 6.3 ps at the write data of slice bank 1, and that figure
+rests on the register file's typical view. A chip top that times the block
+flat, with its own parasitics across the boundary, should allow for hold
+inside the block 4 to 6 ps worse than these figures. That leaves 0.3 to
+2.3 ps at the slice buffer's write data, so a flat run must be checked there
+before sign-off of the chip.
+
+8.2 Open items
+--------------
+
+The items below were open when route-5 was signed off.
+
+* The farthest history files cannot reach the planned 40 ps clock lead over
+  the median adc flop. They arrive up to 33 ps after it, inside the skew
+  limit.
+* Synthesis is not byte-repeatable. Two runs of the same RTL differ in the
+  numbers of some internal nets of ``u_fft.u_s3`` and ``u_fft.u_split``, so
+  a build from a clean checkout gives a layout of its own. The views and
+  these tables must come from one database.
+* Booth recoding and carry-save rows are written out separately in five RTL
+  files, where a shared recoder would serve all of them. It is an RTL change
+  after freeze and was not made. It has no effect at the boundary.
+* The project's clock report holds insertion delay and skew to their limits
+  at SS only. TT and FF are reported without a verdict (section 3.1), and
+  the sign-off's own clock figures cover those corners.
+* The setup margin at SS and the hold margin at FF are small (section 8.1).
