@@ -482,6 +482,48 @@ def occ_roots(netlist):
     return roots
 
 
+# One register clocked from each OCC root: the scan flop that the most
+# cells separate from the root, ties broken by name. A netlist from before
+# scan stitching has no scan flop, so a plain flop stands in there. The
+# search passes every cell with a Y output, so a gate put on a branch keeps
+# its flops in the tree. It stops at the functional clock gates, because
+# their flops take a capture pulse only when the design enables them.
+def occ_flops(netlist, roots):
+    loads = {}
+    for cell, name, pins in netlist.instances:
+        for pin, bits in pins.items():
+            for bit in bits:
+                loads.setdefault(netlist.net(bit), []).append((cell, name, pin))
+    outputs = {name: netlist.pin(pins, "Y") for cell, name, pins in netlist.instances}
+
+    flops = {}
+    for domain, root in roots.items():
+        found = {}
+        seen = {root}
+        wave = [root]
+        for depth in range(1, 65):
+            following = []
+            for driver in wave:
+                for cell, name, pin in loads.get(outputs[driver], []):
+                    if name in seen:
+                        continue
+                    seen.add(name)
+                    if cell.startswith(("DFF", "SDF")):
+                        if pin == "CLK":
+                            found[name] = (cell, depth)
+                    elif outputs[name] is not None:
+                        following.append(name)
+            wave = following
+            if not wave:
+                break
+        scan = {name: entry for name, entry in found.items() if entry[0].startswith("SDF")}
+        pool = scan or found
+        if not pool:
+            fail(f"no flop clocked from {root}")
+        flops[domain] = min(pool, key=lambda name: (-pool[name][1], name))
+    return flops
+
+
 # length and inversion of each chain, through buffers and inverters
 def scan_chains(netlist, names=False):
     loads = {}
@@ -564,7 +606,7 @@ def write_database_netlist(database, output):
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: netlist_cells.py models NETLIST OUT.v | roots NETLIST | chains NETLIST | verilog DB OUT.v")
+        fail("usage: netlist_cells.py models NETLIST OUT.v | roots NETLIST | flops NETLIST | chains NETLIST | verilog DB OUT.v")
     command, path = sys.argv[1], sys.argv[2]
     if command == "verilog" and len(sys.argv) == 4:
         write_database_netlist(path, sys.argv[3])
@@ -576,6 +618,9 @@ def main():
         print(f"{count} cell models for {len(netlist.instances)} instances written to {sys.argv[3]}")
     elif command == "roots":
         for domain, name in occ_roots(netlist).items():
+            print(domain, name)
+    elif command == "flops":
+        for domain, name in occ_flops(netlist, occ_roots(netlist)).items():
             print(domain, name)
     elif command == "chains":
         for index, (length, inverting) in enumerate(scan_chains(netlist)):

@@ -1,23 +1,26 @@
 // ===========================================================================
-// occ_tb.v   OCC capture pulses at the netlist clock roots
+// occ_tb.v   OCC capture pulses at the roots and at one flop each
 // ===========================================================================
 
 `timescale 1ps/10fs
 
 // ---------------------------------------------------------------------------
-// Pulse counter on one root
+// Pulse counter on one clock net
 // ---------------------------------------------------------------------------
 
 module occ_probe (
-  input wire root,
+  input wire clock,
   input wire scan_en,
-  input wire armed
+  input wire armed,
+  input wire double
 );
 
-  parameter real HIGH      = 444.45;
-  parameter real PERIOD    = 888.9;
-  parameter real SCAN_HIGH = 5000.0;
-  parameter real TOLERANCE = 0.5;
+  parameter real    HIGH      = 444.45;
+  parameter real    PERIOD    = 888.9;
+  parameter real    SCAN_HIGH = 5000.0;
+  parameter real    TOLERANCE = 0.5;
+  parameter integer CAPTURES  = 100;
+  parameter integer SHIFTS    = 4;
 
   real    fall_time;
   real    rise_time;
@@ -32,6 +35,13 @@ module occ_probe (
   integer clipped;
   integer spacing;
   integer functional_in_shift;
+  integer captures;
+  integer doubles;
+  integer expected;
+  integer miscounted;
+  integer shifts_miscounted;
+  integer capture_start;
+  integer shift_start;
 
   initial begin
     pulses = 0;
@@ -39,6 +49,12 @@ module occ_probe (
     clipped = 0;
     spacing = 0;
     functional_in_shift = 0;
+    captures = 0;
+    doubles = 0;
+    expected = 0;
+    miscounted = 0;
+    shifts_miscounted = 0;
+    shift_start = 0;
     earliest = 1.0e9;
     latest = 0.0;
   end
@@ -51,13 +67,28 @@ module occ_probe (
     end
   endfunction
 
+  // Capture window, from the fall of scan_en to its rise
   always @(negedge scan_en) begin
     fall_time = $realtime;
     rises = 0;
+    capture_start = pulses;
+    if (armed && scan_pulses - shift_start != SHIFTS)
+      shifts_miscounted = shifts_miscounted + 1;
+  end
+
+  always @(posedge scan_en) begin
+    if (armed) begin
+      captures = captures + 1;
+      doubles = doubles + double;
+      expected = expected + (double ? 2 : 1);
+      if (pulses - capture_start != (double ? 2 : 1))
+        miscounted = miscounted + 1;
+    end
+    shift_start = scan_pulses;
   end
 
   // A pulse belongs to the mode in force at its rising edge.
-  always @(posedge root) begin
+  always @(posedge clock) begin
     rise_in_shift = scan_en;
     rise_time = $realtime;
     if (armed && !scan_en) begin
@@ -73,7 +104,7 @@ module occ_probe (
     end
   end
 
-  always @(negedge root) begin
+  always @(negedge clock) begin
     if (armed && rise_in_shift) begin
       scan_pulses = scan_pulses + 1;
       if (off($realtime - rise_time, SCAN_HIGH))
@@ -84,6 +115,19 @@ module occ_probe (
         clipped = clipped + 1;
     end
   end
+
+  task report;
+    input [8*8-1:0] label;
+    reg             good;
+    begin
+      good = captures == CAPTURES && miscounted == 0 && pulses == expected && clipped == 0 &&
+             spacing == 0 && scan_pulses == CAPTURES * SHIFTS && shifts_miscounted == 0 &&
+             functional_in_shift == 0;
+      $display("%0s: %0d captures (%0d double), %0d of %0d pulses, %0d captures miscounted, %0d clipped, %0d off the clock period, first pulse %.1f to %.1f cycles after the fall; %0d of %0d shift pulses, %0d shifts miscounted, %0d not scan_clk  %0s",
+               label, captures, doubles, pulses, expected, miscounted, clipped, spacing, earliest, latest,
+               scan_pulses, CAPTURES * SHIFTS, shifts_miscounted, functional_in_shift, good ? "PASS" : "FAIL");
+    end
+  endtask
 
 endmodule
 
@@ -122,15 +166,23 @@ module occ_tb;
 
   `include "netlist_dut.vh"
 
-  // Root nets, found in the netlist by the script
+  // Root nets and flop clock pins, found in the netlist by the script
   wire adc_root;
   wire dmd_root;
-  `include "occ_roots.vh"
+  wire adc_flop;
+  wire dmd_flop;
+  `include "occ_nets.vh"
 
   reg armed = 1'b0;
 
-  occ_probe #(.HIGH(444.45), .PERIOD(888.9)) adc_probe (.root(adc_root), .scan_en(scan_en), .armed(armed));
-  occ_probe #(.HIGH(500.0), .PERIOD(1000.0)) dmd_probe (.root(dmd_root), .scan_en(scan_en), .armed(armed));
+  occ_probe #(.HIGH(444.45), .PERIOD(888.9), .CAPTURES(CAPTURES), .SHIFTS(SHIFTS)) adc_root_probe (
+    .clock(adc_root), .scan_en(scan_en), .armed(armed), .double(occ_adc_double));
+  occ_probe #(.HIGH(444.45), .PERIOD(888.9), .CAPTURES(CAPTURES), .SHIFTS(SHIFTS)) adc_flop_probe (
+    .clock(adc_flop), .scan_en(scan_en), .armed(armed), .double(occ_adc_double));
+  occ_probe #(.HIGH(500.0), .PERIOD(1000.0), .CAPTURES(CAPTURES), .SHIFTS(SHIFTS)) dmd_root_probe (
+    .clock(dmd_root), .scan_en(scan_en), .armed(armed), .double(occ_dmd_double));
+  occ_probe #(.HIGH(500.0), .PERIOD(1000.0), .CAPTURES(CAPTURES), .SHIFTS(SHIFTS)) dmd_flop_probe (
+    .clock(dmd_flop), .scan_en(scan_en), .armed(armed), .double(occ_dmd_double));
 
   // ---------------------------------------------------------------------------
   // Protocol
@@ -139,17 +191,6 @@ module occ_tb;
   integer seed = 7;
   integer capture;
   integer shift;
-  integer adc_expected = 0;
-  integer dmd_expected = 0;
-  integer adc_miscount = 0;
-  integer dmd_miscount = 0;
-  integer adc_doubles = 0;
-  integer dmd_doubles = 0;
-  integer adc_before;
-  integer dmd_before;
-  integer adc_scan_before;
-  integer dmd_scan_before;
-  integer scan_miscount = 0;
 
   task scan_pulse;
     begin
@@ -157,28 +198,6 @@ module occ_tb;
       #(SCAN_HALF);
       scan_clk = 1'b0;
       #(SCAN_HALF);
-    end
-  endtask
-
-  task report;
-    input [8*3-1:0] domain;
-    input integer   expected;
-    input integer   miscount;
-    input integer   doubles;
-    input integer   pulses;
-    input integer   clipped;
-    input integer   spacing;
-    input integer   scan_pulses;
-    input integer   functional_in_shift;
-    input real      earliest;
-    input real      latest;
-    reg             good;
-    begin
-      good = miscount == 0 && clipped == 0 && spacing == 0 && functional_in_shift == 0 &&
-             pulses == expected && scan_pulses == CAPTURES * SHIFTS && scan_miscount == 0;
-      $display("%0s: %0d captures (%0d double), %0d of %0d pulses, %0d captures miscounted, %0d clipped, %0d off the clock period, first pulse %.1f to %.1f cycles after the fall; %0d of %0d shift pulses, %0d not scan_clk  %0s",
-               domain, CAPTURES, doubles, pulses, expected, miscount, clipped, spacing, earliest, latest,
-               scan_pulses, CAPTURES * SHIFTS, functional_in_shift, good ? "PASS" : "FAIL");
     end
   endtask
 
@@ -194,41 +213,23 @@ module occ_tb;
     for (capture = 0; capture < CAPTURES; capture = capture + 1) begin
       occ_adc_double = capture >= CAPTURES / 2;
       occ_dmd_double = capture < CAPTURES / 2;
-
-      adc_scan_before = adc_probe.scan_pulses;
-      dmd_scan_before = dmd_probe.scan_pulses;
       for (shift = 0; shift < SHIFTS; shift = shift + 1)
         scan_pulse;
-      if (adc_probe.scan_pulses - adc_scan_before != SHIFTS || dmd_probe.scan_pulses - dmd_scan_before != SHIFTS)
-        scan_miscount = scan_miscount + 1;
 
       // capture, with the fall at a varying phase of both clocks
       #($unsigned($random(seed)) % 2000);
-      adc_before = adc_probe.pulses;
-      dmd_before = dmd_probe.pulses;
       scan_en = 1'b0;
       #20000;
       scan_pulse;
       #($unsigned($random(seed)) % 10000 + 20000);
       scan_en = 1'b1;
-
-      adc_expected = adc_expected + (occ_adc_double ? 2 : 1);
-      dmd_expected = dmd_expected + (occ_dmd_double ? 2 : 1);
-      adc_doubles = adc_doubles + occ_adc_double;
-      dmd_doubles = dmd_doubles + occ_dmd_double;
-      if (adc_probe.pulses - adc_before != (occ_adc_double ? 2 : 1))
-        adc_miscount = adc_miscount + 1;
-      if (dmd_probe.pulses - dmd_before != (occ_dmd_double ? 2 : 1))
-        dmd_miscount = dmd_miscount + 1;
       #2000;
     end
 
-    report("adc", adc_expected, adc_miscount, adc_doubles, adc_probe.pulses, adc_probe.clipped,
-           adc_probe.spacing, adc_probe.scan_pulses, adc_probe.functional_in_shift,
-           adc_probe.earliest, adc_probe.latest);
-    report("dmd", dmd_expected, dmd_miscount, dmd_doubles, dmd_probe.pulses, dmd_probe.clipped,
-           dmd_probe.spacing, dmd_probe.scan_pulses, dmd_probe.functional_in_shift,
-           dmd_probe.earliest, dmd_probe.latest);
+    adc_root_probe.report("adc root");
+    adc_flop_probe.report("adc flop");
+    dmd_root_probe.report("dmd root");
+    dmd_flop_probe.report("dmd flop");
     $finish;
   end
 
