@@ -244,6 +244,8 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]] {
 
 # Each branch is a chain of repeaters every macro_repeater_pitch from the
 # root to the pins, since 100 um of unbuffered M5 wire alone adds over 100 ps.
+# The first repeater sits at the root and the last at the pins, so that no
+# stage drives a 25 fF pin over a long wire.
 set branches [dict create]
 set index 0
 dict for {key pins} $groups {
@@ -254,11 +256,12 @@ dict for {key pins} $groups {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
-  set stages [expr {max(1, int(ceil($distance / $macro_repeater_pitch)))}]
+  set segments [expr {max(1, int(ceil($distance / $macro_repeater_pitch)))}]
+  set stages [expr {$segments + 1}]
   set loads [lmap pin $pins {$inst findITerm $pin}]
   incr index
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {double($stage - 1) / $stages}]
+    set fraction [expr {double($stage - 1) / $segments}]
     set buffer [insert_buffer_at clkbuf_macro_${index}_$stage $macro_branch_buffer $net $loads \
       [expr {round($x + $fraction * ($pin_x - $x))}] [expr {round($y + $fraction * ($pin_y - $y))}] \
       clknet_clkbuf_macro_${index}_$stage]

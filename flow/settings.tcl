@@ -129,10 +129,10 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size     20
 set clock_cluster_diameter 50
-# A register file branch stage cost 22 to 24 ps at a 30 um pitch in route-5,
-# almost all of it in the repeater, so the far history files arrived 33 ps
-# after the median adc flop. At 50 um a stage adds about 8 ps of M5 wire and
-# the chain needs two stages fewer to the far corners.
+# The far history files' last repeater drove 40 um of wire to the two 25 fF
+# pins, which cost 64 ps at 163 ps of slew, so they arrived up to 36 ps after
+# the median adc flop. Each chain now ends at its pins, and with 50 um
+# stages the farthest file arrives 14 ps after that flop.
 set macro_clock_lead       40
 set macro_clock_window     6
 set macro_root_buffer      BUFx16f_ASAP7_75t_SL
