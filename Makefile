@@ -159,16 +159,98 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.hash
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd picture=$(FLOW_OUT)/final.png
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS_OUT     ?= build/views
+VIEWS_THREADS ?= 4
+TCLSH         ?= tclsh
+
+VIEWS_WORK    := $(VIEWS_OUT)/work
+VIEWS_MODES   := func shift capture
+VIEWS_CORNERS := SS TT FF
+VIEWS_ROUTE   := VIEWS_OUT=$(VIEWS_OUT) THREADS=$(VIEWS_THREADS) $(ROUTE)
+
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(corner).spef)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/verdin_ddc_$(mode).sdc)
+VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner).lib))
+VIEWS_CHECKS  := $(VIEWS_WORK)/lef_check.txt $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc_check_$(mode).txt)
+
+.PHONY: views check-model
+
+views: $(VIEWS_OUT)/verdin_ddc.gds $(VIEWS_OUT)/verdin_ddc.lef $(VIEWS_OUT)/verdin_ddc.v \
+       $(VIEWS_OUT)/verdin_ddc_physical.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_CHECKS)
+
+# The views are taken from the final database as it stands, and only make
+# signoff builds the flow first. The stamp holds the content of the database
+# and the stream, so a rerun of make final that changes neither keeps them.
+$(VIEWS_WORK)/database.hash: $(if $(filter signoff,$(MAKECMDGOALS)),$(FLOW_OUT)/final.gds) FORCE
+	@mkdir -p $(VIEWS_WORK)
+	$(call stamp,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds,)
+
+$(VIEWS_OUT)/verdin_ddc.gds: $(VIEWS_WORK)/database.hash
+	cp $(FLOW_OUT)/final.gds $@
+
+$(VIEWS_OUT)/verdin_ddc.lef: $(VIEWS_WORK)/database.hash scripts/views/write_lef.tcl
+	$(VIEWS_ROUTE) -log $(VIEWS_WORK)/lef.log scripts/views/write_lef.tcl
+
+$(VIEWS_WORK)/lef_check.txt: $(VIEWS_OUT)/verdin_ddc.lef scripts/views/check_lef.tcl
+	CHECK_LEF=$< $(VIEWS_ROUTE) -log $@.part scripts/views/check_lef.tcl
+	mv $@.part $@
+
+$(VIEWS_OUT)/verdin_ddc.v $(VIEWS_OUT)/verdin_ddc_physical.v &: $(VIEWS_WORK)/database.hash \
+                                                               scripts/views/write_netlist.tcl
+	$(VIEWS_ROUTE) -log $(VIEWS_WORK)/netlist.log scripts/views/write_netlist.tcl
+
+# One extraction gives all three corners, because the platform's rules hold
+# a single process corner.
+$(VIEWS_SPEF) &: $(VIEWS_WORK)/database.hash scripts/views/extract.tcl
+	$(VIEWS_ROUTE) -log $(VIEWS_WORK)/extract.log scripts/views/extract.tcl
+
+$(VIEWS_OUT)/verdin_ddc_%.sdc: $(VIEWS_OUT)/verdin_ddc_SS.spef scripts/views/write_sdc.tcl \
+                               constraints/%.sdc constraints/environment.sdc constraints/crossings.sdc
+	VIEWS_MODE=$* $(VIEWS_ROUTE) -log $(VIEWS_WORK)/sdc_$*.log scripts/views/write_sdc.tcl
+
+# Each mode is timed once with its own constraints and once with the
+# standalone file, and every slack and port arrival must agree.
+$(VIEWS_WORK)/figures_%_original.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl
+	FIGURES_SDC=constraints/$*.sdc FIGURES_OUT=$@ \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/figures_$*_original.log scripts/views/sdc_figures.tcl
+
+$(VIEWS_WORK)/figures_%_standalone.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl
+	FIGURES_SDC=$< FIGURES_OUT=$@ \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/figures_$*_standalone.log scripts/views/sdc_figures.tcl
+
+.PRECIOUS: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK)/figures_%_standalone.txt
+
+$(VIEWS_WORK)/sdc_check_%.txt: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK)/figures_%_standalone.txt \
+                               scripts/views/compare_figures.tcl
+	$(TCLSH) scripts/views/compare_figures.tcl $(VIEWS_WORK)/figures_$*_original.txt \
+	  $(VIEWS_WORK)/figures_$*_standalone.txt $@.part
+	mv $@.part $@
+
+$(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/liberty_$*.log scripts/views/write_liberty.tcl
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off and the project's own checks both run, whatever the
-# first gives, and the target fails if either fails.
-signoff: $(FLOW_OUT)/final.gds
+# The whole sign-off, the project's own checks and the timing model check
+# all run, whatever the first gives, and the target fails if any fails.
+signoff: $(FLOW_OUT)/final.gds views
 	status=0; \
 	signoff run signoff/verdin_ddc.toml -j 3 --record || status=1; \
 	scripts/own_checks.sh $(FLOW_OUT)/final.odb || status=1; \
+	$(MAKE) check-model || status=1; \
 	exit $$status
+
+# Each Liberty of the views against flat timing of the routed block
+check-model: views
+	MODEL_CHECK_DESIGN=$(FLOW_OUT)/final.odb MODEL_CHECK_VIEWS=$(VIEWS_OUT) \
+	  MODEL_CHECK_WORK=$(VIEWS_WORK)/model_check THREADS=$(VIEWS_THREADS) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_timing_model.tcl
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

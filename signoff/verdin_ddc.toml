@@ -157,6 +157,24 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched to the scan port gates after synthesis"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make views writes these from the final database, and the committed text
+# views must equal the fresh ones.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+# -----------------------------------------------------------------------------
 # Faults for the own checks
 # -----------------------------------------------------------------------------
 
