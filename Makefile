@@ -17,7 +17,7 @@ export FLOW_OUT THREADS RTL_FILES SDC
 LIBRARY   := flow/common.tcl
 ROUTE     := $(OPENROAD) -exit -no_init -no_splash
 
-.PHONY: synth floorplan pdn place scan cts grt route eco fill final signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 fill final signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_OUT)/synth.v
@@ -29,6 +29,7 @@ cts:       $(FLOW_OUT)/cts.odb
 grt:       $(FLOW_OUT)/grt.odb
 route:     $(FLOW_OUT)/route.odb
 eco:       $(FLOW_OUT)/eco.odb
+eco2:      $(FLOW_OUT)/eco2.odb
 fill:      $(FLOW_OUT)/fill.odb
 final:     $(FLOW_OUT)/final.gds
 
@@ -58,8 +59,9 @@ SCAN_INPUTS      := $(LIBRARY) flow/scan_stitch.tcl $(FLOW_OUT)/place.odb $(SDC)
 CTS_INPUTS       := $(LIBRARY) flow/routing.tcl flow/cts.tcl $(FLOW_OUT)/scan.odb $(SDC)
 GRT_INPUTS       := $(LIBRARY) flow/grt.tcl $(FLOW_OUT)/cts.odb $(SDC)
 ROUTE_INPUTS     := $(LIBRARY) flow/routing.tcl flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC)
-ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
-FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco.odb $(SDC)
+ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
+ECO2_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco2.tcl $(FLOW_OUT)/eco.odb $(SDC)
+FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco2.odb $(SDC)
 FINAL_INPUTS     := $(LIBRARY) flow/final.tcl $(FLOW_OUT)/fill.odb $(SDC)
 
 $(FLOW_OUT)/synth.hash: FORCE
@@ -89,7 +91,10 @@ $(FLOW_OUT)/route.hash: $(FLOW_OUT)/grt.odb FORCE
 $(FLOW_OUT)/eco.hash: $(FLOW_OUT)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
 
-$(FLOW_OUT)/fill.hash: $(FLOW_OUT)/eco.odb FORCE
+$(FLOW_OUT)/eco2.hash: $(FLOW_OUT)/eco.odb FORCE
+	$(call stamp,$(ECO2_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
+
+$(FLOW_OUT)/fill.hash: $(FLOW_OUT)/eco2.odb FORCE
 	$(call stamp,$(FILL_INPUTS),$(SDC) $(THREADS) $(settings_all))
 
 $(FLOW_OUT)/final.hash: $(FLOW_OUT)/fill.odb FORCE
@@ -127,6 +132,9 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.hash
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.hash
 	$(ROUTE) -log $(FLOW_OUT)/eco.log flow/eco.tcl
+
+$(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.hash
+	$(ROUTE) -log $(FLOW_OUT)/eco2.log flow/eco2.tcl
 
 $(FLOW_OUT)/fill.odb: $(FLOW_OUT)/fill.hash
 	$(ROUTE) -log $(FLOW_OUT)/fill.log flow/fill.tcl

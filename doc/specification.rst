@@ -682,8 +682,8 @@ route).
    ======================  ==========  ==========================================
    Margin                  Value       Applied
    ======================  ==========  ==========================================
-   setup                   10 ps       tree, global route and each ECO round
-   hold                    10 ps       tree, global route and each ECO round
-   ECO rounds              2           the second on the extracted wires of the
+   setup                   10 ps       tree, global route and both ECO stages
+   hold                    10 ps       tree, global route and both ECO stages
+   ECO stages              2           the second on the extracted wires of the
                                        first, when either margin is not met
    ======================  ==========  ==========================================

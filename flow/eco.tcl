@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/routing.tcl
+source flow/repair.tcl
 
 load_stage route {slow fast}
 set ::clock_tree_built 1
@@ -21,41 +22,6 @@ set_routing_layers -signal $signal_layers
 # ---------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ---------------------------------------------------------------------------
-
-# The extraction runs on a saved database in a session of its own, because
-# it drops the router's patches from the database in memory. ASAP7 has one
-# set of extraction rules, so both corners read one SPEF.
-proc extract {name database} {
-  global out_dir
-  set ::env(EXTRACT_DB) $database
-  set ::env(EXTRACT_SPEF) $out_dir/$name.spef
-  exec openroad -exit -no_init -no_splash -log $out_dir/${name}_extract.log flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner slow $out_dir/$name.spef
-  read_spef -corner fast $out_dir/$name.spef
-}
-
-proc hold_slack {} {
-  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-  return [get_property [lindex $paths 0] slack]
-}
-
-# Each net's pins and their cells' places, to find the nets that the
-# repair touched
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
 
 extract route $out_dir/route.odb
 report_slack $out_dir/eco_slack_before.txt
@@ -269,61 +235,12 @@ global_connect
 puts "ECO: port buffers and OCC arming branches inserted"
 
 # ---------------------------------------------------------------------------
-# Repair rounds
+# Repair round
 # ---------------------------------------------------------------------------
 
-# The new nets have no wires yet, so the first round always runs, on global
-# route estimates for them. Its detailed route cost a few ps of hold (6.3 ps
-# left of the 10 ps margin in route-5), so a second round repairs again on
-# the extracted wires of the first.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {$round > 1} {
-    set hold [hold_slack]
-    set setup [worst_slack -max]
-    puts [format "ECO: round %d starts at setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$hold >= $hold_margin && $setup >= $setup_margin} {
-      break
-    }
-    set before [net_pins]
-    global_route -start_incremental
-  }
-
-  repair_ties
-  repair_design
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
-  repair_timing -setup -setup_margin $setup_margin -max_passes $route_repair_passes
-  detailed_placement
-  check_placement
-  global_connect
-
-  # A net whose pins changed or moved loses its wires and is routed anew.
-  set after [net_pins]
-  set changed 0
-  dict for {name entries} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "ECO: $changed nets to route again in round $round"
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-
-  set_routing_layers -signal $signal_layers
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $out_dir/eco_drc.rpt \
-    -verbose 1
-  check_routing eco
-  global_connect
-  write_db $out_dir/eco_routed.odb
-  extract eco $out_dir/eco_routed.odb
-  file delete $out_dir/eco_routed.odb
-  elapsed "repair round $round"
-}
+# The new nets have no wires yet, so the repair always runs, on global route
+# estimates for them. The eco2 stage repairs again on the extracted wires.
+repair_round eco $before
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -175,7 +175,6 @@ set clock_reach_limit     100
 set clock_span_limit      90
 set clock_group_size      40
 set clock_split_buffer    BUFx4_ASAP7_75t_SL
-set eco_rounds            2
 
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}

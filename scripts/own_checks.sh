@@ -30,10 +30,11 @@ check() {
   fi
 }
 
-# The ECO stage always extracts its routed database, so the clock report
-# reads that SPEF, as the planted clock fault of the sign-off does.
+# The second ECO stage always writes the parasitics of the routed database,
+# so the clock report reads that SPEF, as the planted clock fault of the
+# sign-off does.
 flow=$(dirname "$database")
-spef=$flow/eco.spef
+spef=$flow/eco2.spef
 
 check occ_pulses   scripts/occ_sim.sh "$database"
 check xprop        scripts/xprop_sim.sh "$database"
