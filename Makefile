@@ -181,7 +181,8 @@ VIEWS_ROUTE   := VIEWS_OUT=$(VIEWS_OUT) THREADS=$(VIEWS_THREADS) $(ROUTE)
 
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(corner).spef)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/verdin_ddc_$(mode).sdc)
-VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner).lib))
+VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner).lib \
+                   $(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner)_early.lib))
 VIEWS_CHECKS  := $(VIEWS_WORK)/lef_check.txt $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc_check_$(mode).txt)
 
 .PHONY: views check-model
@@ -240,6 +241,12 @@ $(VIEWS_WORK)/sdc_check_%.txt: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK
 $(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/liberty_$*.log scripts/views/write_liberty.tcl
+
+# write_timing_model keeps the latest clock-to-output alone, so the early
+# model is the late one with its delay tables timed flat again for min.
+$(VIEWS_OUT)/verdin_ddc_%_early.lib: $(VIEWS_OUT)/verdin_ddc_%.lib scripts/views/write_early.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/early_$*.log scripts/views/write_early.tcl
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -4,12 +4,13 @@
 
 # openroad -exit -no_init scripts/check_timing_model.tcl, from the project
 # root, with MODEL_CHECK_DESIGN set to the routed .odb or its netlist.
-# MODEL_CHECK_VIEWS is the folder of the models (build/views unless set),
-# MODEL_CHECK_SPEF the parasitics with {corner} for SS, TT or FF (the views'
-# own SPEF unless set) and MODEL_CHECK_WORK the folder for logs.
+# MODEL_CHECK_VIEWS is the folder of the late and early models (build/views
+# unless set), MODEL_CHECK_SPEF the parasitics with {corner} for SS, TT or FF
+# (the views' own SPEF unless set) and MODEL_CHECK_WORK the folder for logs.
 # MODEL_CHECK_MODES and MODEL_CHECK_CORNERS narrow the run. Each mode and
-# corner is timed flat in an openroad session, then through its Liberty in a
-# one-instance top in an sta session.
+# corner is timed flat in an openroad session, then through its two models
+# in a one-instance top in an sta session, the late model read for max and
+# the early model for min.
 #
 # write_timing_model sets the derates, port delays and port loads aside, so
 # the model carries no OCV. Both sides are timed without derate, with the
@@ -20,12 +21,12 @@
 # top needs no drive.
 
 # Setup and hold come out of the same search on both sides and must agree to
-# the Liberty's rounding. An output delay is read from a table along a
-# lumped load and added to the delay at the net's own capacitance, while the
-# flat side times the extracted port wire with the load at its end. That
-# costs up to about 4 ps at SS on the route-5 wires. The model keeps one
-# table per arc, from the latest path, so its earliest output delay is its
-# latest, and the earliest is still held to the same tolerance.
+# the Liberty's rounding. In the late model an output delay is read from a
+# table along a lumped load and added to the delay at the net's own
+# capacitance, while the flat side times the extracted port wire with the
+# load at its end. That costs up to about 4 ps at SS on the route-5 wires.
+# The early model's tables are flat arrivals at each load point, so there
+# the only error is the interpolation between points.
 set load            10.0
 set check_tolerance 1.0
 set delay_tolerance 5.0
@@ -273,10 +274,15 @@ if {$session eq "flat"} {
 
 if {$session eq "model"} {
   set library $::env(MODEL_CHECK_LIBERTY)
-  read_liberty $library
+  read_liberty -max $library
   set cells [get_lib_cells */verdin_ddc]
   if {[llength $cells] != 1} {
     error "$library holds [llength $cells] cells named verdin_ddc, expected one"
+  }
+  set early_library $::env(MODEL_CHECK_EARLY)
+  read_liberty -min $early_library
+  if {[llength [get_lib_cells */verdin_ddc]] != 2} {
+    error "$early_library does not add one cell named verdin_ddc"
   }
 
   # One-instance top with the model's own ports
@@ -381,8 +387,9 @@ foreach mode $modes {
   foreach corner $corners {
     set combination "$mode $corner"
     set liberty $views/verdin_ddc_${mode}_${corner}.lib
+    set early   $views/verdin_ddc_${mode}_${corner}_early.lib
     set spef [string map [list \{corner\} $corner] $::env(MODEL_CHECK_SPEF)]
-    foreach file [list $::env(MODEL_CHECK_DESIGN) $liberty $spef] {
+    foreach file [list $::env(MODEL_CHECK_DESIGN) $liberty $early $spef] {
       if {![file exists $file]} {
         problem $combination "$file not found"
       }
@@ -420,12 +427,13 @@ while {[llength $jobs] > 0 || [llength $running] > 0} {
   set ::env(MODEL_CHECK_OUT)     ${base}_model.txt
   set ::env(MODEL_CHECK_FLAT)    ${base}_flat.txt
   set ::env(MODEL_CHECK_LIBERTY) $views/verdin_ddc_${mode}_${corner}.lib
+  set ::env(MODEL_CHECK_EARLY)   $views/verdin_ddc_${mode}_${corner}_early.lib
   if {[catch {exec sta -no_init -no_splash -exit -threads 1 [info script] >& ${base}_model.log}]
       || ![file exists ${base}_model.txt]} {
     problem "$mode $corner" "model session failed, see ${base}_model.log"
   }
 }
-foreach name {SESSION MODE CORNER OUT FLAT LIBERTY} {
+foreach name {SESSION MODE CORNER OUT FLAT LIBERTY EARLY} {
   unset -nocomplain ::env(MODEL_CHECK_$name)
 }
 

@@ -53,11 +53,11 @@ if {[string first $drive_line $constraints] < 0} {
   error "verdin_ddc_$mode.sdc: the driving cell line has changed"
 }
 set constraints [string map [list $drive_line $data_drive] $constraints]
-set channel [open $work_dir/liberty_$mode.sdc w]
+set channel [open $work_dir/liberty_${mode}_$corner.sdc w]
 puts -nonewline $channel $constraints
 close $channel
 
-read_sdc $work_dir/liberty_$mode.sdc
+read_sdc $work_dir/liberty_${mode}_$corner.sdc
 read_spef $views_dir/verdin_ddc_$corner.spef
 
 # ---------------------------------------------------------------------------

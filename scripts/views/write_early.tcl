@@ -1,0 +1,330 @@
+# ===========================================================================
+# write_early.tcl   Early timing model of the block for one mode and corner
+# ===========================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+suppress_message STA 1212
+
+set mode       $::env(VIEWS_MODE)
+set corner     $::env(VIEWS_CORNER)
+set views_dir  $::env(VIEWS_OUT)
+set work_dir   $views_dir/work
+set late_name  verdin_ddc_${mode}_$corner
+set early_name ${late_name}_early
+file mkdir $work_dir
+
+# ---------------------------------------------------------------------------
+# Delay arcs of the late model
+# ---------------------------------------------------------------------------
+
+set channel [open $views_dir/$late_name.lib r]
+set late [read $channel]
+close $channel
+set start [string first "library ($late_name)" $late]
+if {$start < 0} {
+  error "$late_name.lib: library group $late_name not found"
+}
+set model_lines [split [string range $late $start end] \n]
+
+# Arcs are keyed by output pin, related pin and timing type, and each holds
+# the load index of its tables.
+set delay_types {rising_edge falling_edge combinational}
+set other_types {setup_rising hold_rising setup_falling hold_falling min_clock_tree_path max_clock_tree_path}
+set table_names {cell_rise cell_fall rise_transition fall_transition}
+set arcs {}
+set pin_caps {}
+set pin ""
+set arc ""
+set table ""
+foreach line $model_lines {
+  set line [string trim $line]
+  if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^capacitance : (\S+);$} $line -> capacitance]} {
+    if {$pin ne "" && ![dict exists $pin_caps $pin]} {
+      dict set pin_caps $pin $capacitance
+    }
+  } elseif {$line eq "timing() \{"} {
+    set related ""
+    set arc ""
+  } elseif {[regexp {^related_pin : "([^"]+)";$} $line -> related]} {
+  } elseif {[regexp {^timing_type : (\w+);$} $line -> type]} {
+    if {$type in $delay_types} {
+      set arc [list $pin $related $type]
+      if {[dict exists $arcs $arc]} {
+        error "$late_name.lib: two $type arcs from $related to $pin"
+      }
+      dict set arcs $arc {}
+    } elseif {$type ni $other_types} {
+      error "$late_name.lib: timing type $type at $pin is not handled"
+    }
+  } elseif {[regexp {^(\w+)\((\w+)\) \{$} $line -> table]} {
+    if {$arc ne "" && $table ni $table_names} {
+      error "$late_name.lib: table $table at $pin is not handled"
+    }
+  } elseif {[regexp {^index_(\d)\("([^"]*)"\);$} $line -> axis index]} {
+    if {$arc ne ""} {
+      if {$axis != 1} {
+        error "$late_name.lib: $table at $pin has a second index"
+      }
+      set loads [string map {, " "} $index]
+      set known [dict get $arcs $arc]
+      if {$known ne "" && $known ne $loads} {
+        error "$late_name.lib: the tables of $pin from $related differ in load index"
+      }
+      dict set arcs $arc $loads
+    }
+  }
+}
+dict for {arc loads} $arcs {
+  if {[llength $loads] == 0} {
+    error "$late_name.lib: no load index on the arc [join $arc { / }]"
+  }
+  if {![dict exists $pin_caps [lindex $arc 0]]} {
+    error "$late_name.lib: no capacitance on [lindex $arc 0]"
+  }
+}
+if {[dict size $arcs] == 0} {
+  error "$late_name.lib: no delay arcs"
+}
+
+# Every template must index the output load alone.
+foreach {match variable} [regexp -all -inline {variable_\d : (\w+);} $late] {
+  if {$variable ne "total_output_net_capacitance"} {
+    error "$late_name.lib: template axis $variable is not handled"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Libraries of the corner
+# ---------------------------------------------------------------------------
+
+# Typical corner (TT 0.70 V 25 C), every flavour
+set typical_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend typical_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+
+set corner_libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
+foreach library [concat $corner_libs $macro_libs] {
+  read_liberty $library
+}
+if {abs([sta::unit_scale capacitance] / 1e-15 - 1) > 1e-6 || abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
+  error "the command units are not fF and ps"
+}
+
+# ---------------------------------------------------------------------------
+# Design and constraints
+# ---------------------------------------------------------------------------
+
+read_db $out_dir/final.odb
+
+# The clock ports keep an ideal edge, as in the late model.
+set channel [open $views_dir/verdin_ddc_$mode.sdc r]
+set constraints [read $channel]
+close $channel
+set drive_line {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]}
+set data_drive {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]}
+if {[string first $drive_line $constraints] < 0} {
+  error "verdin_ddc_$mode.sdc: the driving cell line has changed"
+}
+set constraints [string map [list $drive_line $data_drive] $constraints]
+set channel [open $work_dir/early_${mode}_$corner.sdc w]
+puts -nonewline $channel $constraints
+close $channel
+
+# write_timing_model sets port delays, port loads, source latency and
+# derates aside, so they are left out here as well.
+set held_commands {set_input_delay set_output_delay set_load set_clock_latency}
+foreach command $held_commands {
+  rename $command early_$command
+  proc $command {args} {}
+}
+source $work_dir/early_${mode}_$corner.sdc
+foreach command $held_commands {
+  rename $command {}
+  rename early_$command $command
+}
+unset_timing_derate
+
+# ---------------------------------------------------------------------------
+# Earliest arrivals at every load point
+# ---------------------------------------------------------------------------
+
+# Clocks by the port that carries them
+set port_clocks {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    dict lappend port_clocks [get_full_name $source] $clock
+  }
+}
+
+# Each input of a combinational arc starts at 0 ps from a virtual clock of
+# its own, so that its paths stay apart from those of other inputs, as
+# write_timing_model times one input at a time.
+set through_inputs {}
+dict for {arc loads} $arcs {
+  lassign $arc pin related type
+  if {$type eq "combinational"} {
+    dict lappend through_inputs $related $pin
+  }
+}
+set input_clocks {}
+dict for {input outputs} $through_inputs {
+  set clock_name early_input_[dict size $input_clocks]
+  create_clock -name $clock_name -period 10000
+  set_input_delay 0 -clock $clock_name [get_ports $input]
+  dict set input_clocks $input $clock_name
+}
+
+# Earliest path at an output port for one clock name and edge
+proc earliest {port rf clock_name mark} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set paths [$vertex path_iterator $rf min]
+  set best ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[regexp {^\S+ \S+ [v^]min unclocked } $tag]} {
+      continue
+    }
+    if {![regexp {^\S+ \S+ [v^]min (.+?) ([v^]) (?:clk_src|crpr_pin) } $tag -> clock edge]} {
+      $paths finish
+      error "path tag at [get_full_name $port] not understood: $tag"
+    }
+    if {$clock eq $clock_name && $edge eq $mark && ($best eq "" || [$path arrival] < $best)} {
+      set best [$path arrival]
+    }
+  }
+  $paths finish
+  return $best
+}
+
+proc picoseconds {seconds} {
+  return [format %.5f [expr {$seconds * 1e12}]]
+}
+
+# A reduced port net keeps the load that it was first timed with, so the
+# wires are read again after the load of each point goes on.
+set load_points [lsort -real -unique [concat {*}[dict values $arcs]]]
+set figures {}
+foreach load $load_points {
+  set_load $load [all_outputs]
+  read_spef $views_dir/verdin_ddc_$corner.spef
+  find_timing_paths -to [all_outputs] -unconstrained -path_delay min -group_path_count 1
+
+  # Clocked outputs, from the launching edge
+  dict for {arc loads} $arcs {
+    lassign $arc pin related type
+    if {$type eq "combinational" || $load ni $loads} {
+      continue
+    }
+    set clocks [expr {[dict exists $port_clocks $related] ? [dict get $port_clocks $related] : {}}]
+    if {[llength $clocks] != 1} {
+      error "$related carries [llength $clocks] clocks, expected one"
+    }
+    set clock [lindex $clocks 0]
+    set mark [expr {$type eq "rising_edge" ? "^" : "v"}]
+    set edge_time [lindex [$clock waveform] [expr {$type eq "rising_edge" ? 0 : 1}]]
+    set port [get_ports $pin]
+    foreach rf {rise fall} {
+      set arrival [earliest $port $rf [get_name $clock] $mark]
+      if {$arrival eq ""} {
+        error "no early $rf path at $pin from [get_name $clock] $mark at $load fF"
+      }
+      dict set figures $arc cell_$rf $load [picoseconds [expr {$arrival - $edge_time}]]
+      dict set figures $arc ${rf}_transition $load [get_property $port slew_min_$rf]
+    }
+  }
+
+  # Combinational outputs, from the edge of their input
+  dict for {input outputs} $through_inputs {
+    foreach pin $outputs {
+      set arc [list $pin $input combinational]
+      if {$load ni [dict get $arcs $arc]} {
+        continue
+      }
+      set port [get_ports $pin]
+      foreach rf {rise fall} {
+        set arrival [earliest $port $rf [dict get $input_clocks $input] ^]
+        if {$arrival eq ""} {
+          error "no early $rf path from $input to $pin at $load fF"
+        }
+        dict set figures $arc cell_$rf $load [picoseconds $arrival]
+        dict set figures $arc ${rf}_transition $load [get_property $port slew_min_$rf]
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+# The late model with each delay table replaced, line for line
+set early_lines {}
+set pin ""
+set arc ""
+set table ""
+set replaced 0
+foreach line $model_lines {
+  set text [string trim $line]
+  if {[regexp {^pin\("([^"]+)"\) \{$} $text -> pin]} {
+    set arc ""
+  } elseif {$text eq "timing() \{"} {
+    set related ""
+    set arc ""
+  } elseif {[regexp {^related_pin : "([^"]+)";$} $text -> related]} {
+  } elseif {[regexp {^timing_type : (\w+);$} $text -> type]} {
+    if {$type in $delay_types} {
+      set arc [list $pin $related $type]
+    }
+  } elseif {[regexp {^(\w+)\((\w+)\) \{$} $text -> table]} {
+  } elseif {$arc ne "" && [regexp {^(\s*)index_1\("[^"]*"\);$} $line -> indent]} {
+    set index {}
+    foreach load [dict get $arcs $arc] {
+      lappend index [format %.5f [expr {$load + [dict get $pin_caps $pin]}]]
+    }
+    set line "${indent}index_1(\"[join $index {,  }]\");"
+  } elseif {$arc ne "" && [regexp {^(\s*)values\("[^"]*"\);$} $line -> indent]} {
+    set values {}
+    foreach load [dict get $arcs $arc] {
+      lappend values [format %.5f [dict get $figures $arc $table $load]]
+    }
+    set line "${indent}values(\"[join $values ,]\");"
+    incr replaced
+  }
+  lappend early_lines $line
+}
+if {$replaced != 4 * [dict size $arcs]} {
+  error "$replaced tables replaced for [dict size $arcs] arcs"
+}
+set early_lines [lreplace $early_lines 0 0 "library ($early_name) \{"]
+
+set channel [open $views_dir/$early_name.lib.part w]
+puts $channel "/* ==========================================================================="
+puts $channel "   $early_name.lib   Early timing model of verdin_ddc"
+puts $channel "   ==========================================================================="
+puts $channel ""
+puts $channel "   Generated by scripts/views/write_early.tcl by make views; do not edit."
+puts $channel "   Mode $mode at $corner, for min analysis beside $late_name.lib, which"
+puts $channel "   serves max. The cell, pins and arcs are those of that model. Each"
+puts $channel "   clock-to-output and combinational table holds the earliest arrival and"
+puts $channel "   the slew at the port, timed flat on the final database with its"
+puts $channel "   extracted parasitics and each load point set on the port. A reader adds"
+puts $channel "   the pin capacitance to the load, so every index point is that load plus"
+puts $channel "   the pin capacitance. The clock ports are timed from an ideal edge and the"
+puts $channel "   data inputs through the constraints' driving cell, as in the late model."
+puts $channel "   The setup, hold and clock tree arcs are copied, and the hold arcs already"
+puts $channel "   come from the earliest data paths. Like the late model, the tables carry"
+puts $channel "   neither the 5% on-chip variation nor the register files' 10%. */"
+puts $channel ""
+puts -nonewline $channel [join $early_lines \n]
+close $channel
+file rename -force $views_dir/$early_name.lib.part $views_dir/$early_name.lib
