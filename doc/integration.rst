@@ -37,7 +37,16 @@ again on the hand-off database with:
 ------------------
 
 ``make views`` writes the views below into ``build/views`` from the final
-database. They were not read for these notes.
+database, and the text views are also kept in ``views/``. The Liberty
+models carry no derate, so the chip applies its own OCV and the register
+files' 10% derate (section 7). ``make check-model`` times each model pair
+in a one-instance top against flat timing of the routed block.
+
+The standalone SDCs resolve each port budget's reference register to its
+clock arrival at SS on the final tree. At TT and FF the tree is faster, so
+there these files make the output hold checks pessimistic and the input
+hold checks optimistic. For hold at FF, the port budgets count from the
+mean clock arrivals of section 3.2 at that corner.
 
 .. table:: Hand-off views
 
@@ -45,7 +54,10 @@ database. They were not read for these notes.
    View               File                                  Contents
    =================  ====================================  =============================================
    abstract           ``verdin_ddc.lef``                    outline, pins and obstructions
-   timing model       ``verdin_ddc_<mode>_<corner>.lib``    func, shift and capture at SS, TT and FF
+   timing model       ``verdin_ddc_<mode>_<corner>.lib``    func, shift and capture at SS, TT and FF,
+                                                            latest delays, read with ``-max``
+   early model        ``..._<corner>_early.lib``            earliest clock-to-output of the same arcs,
+                                                            read with ``-min``
    constraints        ``verdin_ddc_<mode>.sdc``             one standalone SDC per mode
    layout             ``verdin_ddc.gds``                    register files as empty cells (section 7)
    netlist            ``verdin_ddc.v``                      logical netlist

@@ -75,37 +75,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s2_lane1.line_re[0][0]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s2_lane0.out_re[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 262.2728 ps late and 223.1451 ps early at SS.
-set_input_delay -clock adc_clk -max 692.2728  [get_ports {adc_data* adc_frame}]  ;# 430 + 262.2728
-set_input_delay -clock adc_clk -min 283.1451  [get_ports {adc_data* adc_frame}]  ;# 60 + 223.1451
+# 261.8814 ps late and 222.6274 ps early at SS.
+set_input_delay -clock adc_clk -max 691.8814  [get_ports {adc_data* adc_frame}]  ;# 430 + 261.8814
+set_input_delay -clock adc_clk -min 282.6274  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.6274
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_out.entries[519]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_nco.freq_active[74]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 310.3284 ps late and 261.3896 ps early at SS.
-set_input_delay  -clock dmd_clk -max 810.3284  [get_ports out_ready]  ;# 500 + 310.3284
-set_input_delay  -clock dmd_clk -min 261.3896  [get_ports out_ready]  ;# 0 + 261.3896
-set_output_delay -clock dmd_clk -max 189.6716  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 310.3284
-set_output_delay -clock dmd_clk -min -261.3896 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 261.3896
+# 321.4775 ps late and 271.5020 ps early at SS.
+set_input_delay  -clock dmd_clk -max 821.4775  [get_ports out_ready]  ;# 500 + 321.4775
+set_input_delay  -clock dmd_clk -min 271.5020  [get_ports out_ready]  ;# 0 + 271.5020
+set_output_delay -clock dmd_clk -max 178.5225  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 321.4775
+set_output_delay -clock dmd_clk -min -271.5020 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 271.5020
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.u_dmd_transfer.bank_data[4]$_DFFE_PP_/CLK,
+# scan_clk budgets count from u_regs.u_adc_transfer.bank_write$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 206.8611 ps late and 174.4901 ps early at SS.
+# 205.0543 ps late and 173.4000 ps early at SS.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4206.8611 $scan_inputs  ;# 4000 + 206.8611
-set_input_delay  -clock scan_clk -min 174.4901  $scan_inputs  ;# 0 + 174.4901
-set_output_delay -clock scan_clk -max 3793.1389 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 206.8611
-set_output_delay -clock scan_clk -min -174.4901 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 174.4901
+set_input_delay  -clock scan_clk -max 4205.0543 $scan_inputs  ;# 4000 + 205.0543
+set_input_delay  -clock scan_clk -min 173.4000  $scan_inputs  ;# 0 + 173.4000
+set_output_delay -clock scan_clk -max 3794.9457 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 205.0543
+set_output_delay -clock scan_clk -min -173.4000 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 173.4000
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s2_lane1.line_re[0][0]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s2_lane0.out_re[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 262.2728 ps late and 223.1451 ps early at SS.
-set_input_delay -clock adc_clk -max 692.2728  [get_ports {adc_data* adc_frame}]  ;# 430 + 262.2728
-set_input_delay -clock adc_clk -min 283.1451  [get_ports {adc_data* adc_frame}]  ;# 60 + 223.1451
+# 261.8814 ps late and 222.6274 ps early at SS.
+set_input_delay -clock adc_clk -max 691.8814  [get_ports {adc_data* adc_frame}]  ;# 430 + 261.8814
+set_input_delay -clock adc_clk -min 282.6274  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.6274
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_out.entries[519]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_nco.freq_active[74]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 310.3284 ps late and 261.3896 ps early at SS.
-set_input_delay  -clock dmd_clk -max 810.3284  [get_ports out_ready]  ;# 500 + 310.3284
-set_input_delay  -clock dmd_clk -min 261.3896  [get_ports out_ready]  ;# 0 + 261.3896
-set_output_delay -clock dmd_clk -max 189.6716  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 310.3284
-set_output_delay -clock dmd_clk -min -261.3896 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 261.3896
+# 321.4775 ps late and 271.5020 ps early at SS.
+set_input_delay  -clock dmd_clk -max 821.4775  [get_ports out_ready]  ;# 500 + 321.4775
+set_input_delay  -clock dmd_clk -min 271.5020  [get_ports out_ready]  ;# 0 + 271.5020
+set_output_delay -clock dmd_clk -max 178.5225  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 321.4775
+set_output_delay -clock dmd_clk -min -271.5020 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 271.5020
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.u_dmd_transfer.bank_data[4]$_DFFE_PP_/CLK,
+# hclk budgets count from u_regs.u_adc_transfer.bank_write$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 166.1380 ps late and 140.3031 ps early at SS.
+# 166.3654 ps late and 141.1453 ps early at SS.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1966.1380 $north_inputs  ;# 1800 + 166.1380
-set_input_delay  -clock hclk -min 140.3031  $north_inputs  ;# 0 + 140.3031
-set_output_delay -clock hclk -max 1633.8620 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 166.1380
-set_output_delay -clock hclk -min -140.3031 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 140.3031
+set_input_delay  -clock hclk -max 1966.3654 $north_inputs  ;# 1800 + 166.3654
+set_input_delay  -clock hclk -min 141.1453  $north_inputs  ;# 0 + 141.1453
+set_output_delay -clock hclk -max 1633.6346 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 166.3654
+set_output_delay -clock hclk -min -141.1453 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 141.1453
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk
