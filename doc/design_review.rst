@@ -14,7 +14,8 @@ with a case that fails under the plan as first written. Rows DR-13 to DR-17
 come from a second reading of the plan, rows DR-18 to DR-22 from writing the
 specification, the reference model and the units, and rows DR-23 and DR-24
 from reading the register transfer and slice buffer RTL against stopped
-clocks. Unit benches showed both failing before they were fixed. The table
+clocks. Rows DR-25 to DR-28 come from reviewing the signed-off route-5
+layout and its build. Unit benches showed both failing before they were fixed. The table
 gives each finding with its severity, the fix that the specification now
 carries, and the test or run that covers it.
 
@@ -76,7 +77,7 @@ carries, and the test or run that covers it.
                     slot that depends on crossing delays, so its         tagged frame fixes its first slot.
                     resampler phase and its stream were not
                     repeatable.
-   DR-19  medium    History files keep their contents through a reset,   Samples from before the last adc reset read as       ench run reset_adc
+   DR-19  medium    History files keep their contents through a reset,   Samples from before the last adc reset read as       bench run reset_adc
                     so the first frames after an adc reset depended on   zero.
                     old data.
    DR-20  medium    An hclk copy of the active coefficient set was       The hclk view is the adc register itself through     bench runs reset_hclk and coef_sets
@@ -100,6 +101,21 @@ carries, and the test or run that covers it.
    DR-24  medium    An adc reset while dmd_clk is stopped may leave the  Each side holds a reset request to the other side    unit bench slice_clear (300 random stop
                     slice buffer's read side without the clear           until it sees the other side's flag low, and keeps   phases, either side reset), bench runs
                     handshake completing.                                its flag low and pointer clear while it sees one.    stopped_reset, reset_adc, reset_dmd
+   DR-25  high      Starting utilization was 42.9% at the floorplan,     Cells, taps and macros fill 46% of the core, and     floorplan check (utilization, fails at 42.8%
+                    because the 3% hold reserve was counted inside the   the hold strips come out of the free 54%; die area   on route-5), sign-off goal die_area_um2, run
+                    46%: the outline was about 7% larger than the        held to 28,600 um2.                                  route-6
+                    specification's (route-5: core 29,636 um2, die
+                    30,405 um2).
+   DR-26  high      Synthesis was not repeatable, so a clean checkout    ``sort`` after ``splitnets`` in the synthesis        repeated syntheses and floorplan to tree runs
+                    did not rebuild the signed-off layout and a release  script, so that net numbers no longer follow memory  with identical outputs; make signoff from a
+                    would have shipped a layout that no run of the       order; every stage repeats at a pinned thread        clean checkout, run route-7
+                    repository reproduces.                               count.
+   DR-27  medium    Setup +8.1 ps at SS and hold +6.3 ps at FF left no   10 ps setup margin at every repair, a second ECO     run route-7 and its margin table
+                    room for a rebuild of the same RTL.                  round on the extracted wires when a margin is unmet
+                                                                         (specification section 10.1).
+   DR-28  medium    The mode SDCs source the sign-off command's helper   Standalone SDC per mode in the hand-off views, with  rebuilt views in the sign-off, SDC equivalence
+                    by an absolute path of the build machine, so they    every clock offset resolved to a number of the       run of make views
+                    could not go to chip integration as they stood.      final tree.
    =====  ========  ===================================================  ===================================================  ==============================================
 
 One finding of the first review was rejected as stated. It proposed a

@@ -584,7 +584,7 @@ outline is held to a die area of 28,600 um2.
    cell area after the scan swap   10,763 um2
    register-file area              1,788 um2
    tap area                        156 um2
-   utilization at the floorplan    45.9%
+   utilization at the floorplan    45.8%
    hold strips, in the free area   3.0% of the core
    core                            210.4 x 131.5 um
    die                             212.6 x 133.7 um

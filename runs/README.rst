@@ -44,5 +44,32 @@ Each run that decided something has a record here. Figures are at SS
                        with one clock slew pin open
    route-5   f85b080   same tree and routing, ECO moves three distant clock
                        sinks; hclk skew 50.8 ps, clock slew 36.9 ps;
-                       SIGNOFF PASS (``final.png``)
+                       SIGNOFF PASS
+   occ-1     56ea433   OCC bench counts pulses at a flop of each tree too:
+                       150 of 150 at all four nets of route-5, none clipped
+   route-6   6d4d8f7   frozen 46% outline from a clean checkout; floorplan
+                       to tree repeat byte for byte; first ECO leaves hold
+                       -4.6 ps, second round crashes, eco2 stage then +10.0
+   route-7   791ce30   frozen outline, clean checkout, file clocks end at
+                       their pins: SIGNOFF PASS and release PASS, setup
+                       +10.3 ps, hold +9.1 ps, die 28,414 um2; timing model
+                       check fails by 8.3 ps at the east outputs
+                       (``final.png``)
    ========  ========  ======================================================
+
+The table below gives the main figures of the runs that reached a routed
+database, from their records (setup and hold are the worst at SS and FF,
+TNS was 0 ps in each, area is cells and macros).
+
+.. table:: Figures of the routed runs
+
+   ========  ===========  =========  ==========  ========  ==========  =============
+   Run       Reached      WNS (ps)   Hold (ps)   Overflow  Markers     Area (um2)
+   ========  ===========  =========  ==========  ========  ==========  =============
+   route-2   GDS          +7.8       +2.5        0         0           not recorded
+   route-3   GDS          +6.1       +5.0        0         0           not recorded
+   route-4   sign-off     +8.1       +6.3        0         0           not recorded
+   route-5   sign-off     +8.1       +6.3        0         0           13,640
+   route-6   second ECO   +12.0      +10.0       0         0           13,654
+   route-7   sign-off     +10.3      +9.1        0         0           13,642
+   ========  ===========  =========  ==========  ========  ==========  =============

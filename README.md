@@ -21,80 +21,102 @@ in `doc/design_review.rst`.
 
 ![Routed design](runs/final.png)
 
-The routed block of run route-5 (commit a8d14a6 RTL), drawn from its GDS:
-M2 in blue, M3 green, M4 orange, M5 red. The register files are the white
-outlines along the north and south edges (filter bank) and at mid-height
-(slice buffer); the platform ships no layout for them.
+The routed block of run route-7 (RTL of commit a8d14a6), drawn from its
+GDS: M2 in blue, M3 green, M4 orange, M5 red. The register files are the
+white outlines along the north and south edges (filter bank) and at
+mid-height (slice buffer); the platform ships no layout for them.
 
 ## Status
 
-**The block is signed off:** the whole sign-off of run route-5 ended
-`SIGNOFF PASS verdin_ddc: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, record`, with nothing pending.
+**Release 1.0 is signed off in the frozen outline:** run route-7, built by
+`make signoff` in a fresh clone with an empty `build/`, ended
+`SIGNOFF PASS verdin_ddc: 29 passed; not applicable: lock, frozen, antenna, levels, record`. The release run of the same build
+(`signoff run signoff/verdin_ddc.toml --release`) ended `SIGNOFF PASS verdin_ddc: 30 passed; not applicable: lock, frozen, antenna, levels`.
 
 The figures below come from the runs recorded in `runs/`, each named with
 its commit. RTL, bench, coverage and mutant figures are from commit a8d14a6
-(run func-3). The physical and sign-off figures are from run route-5: the
-RTL of commit a8d14a6, synthesised, placed and stitched in route-4 (flow of
-commit 02a9b80, whose inputs to those stages are unchanged since), then the
-tree, routing, ECO, fill and stream of the flow of commit f85b080 at 8
-threads. The tree and routed databases came out byte-identical to
-route-4's; the ECO now moves three distant hclk clock sinks, and the ECO of
-commit d9ea6e1 writes the same database byte for byte. The whole
-sign-off (`signoff run signoff/verdin_ddc.toml -j 3 --record`, extracted
-parasitics and 5% OCV in func, shift and capture at SS, TT and FF) ran on
-the final database of route-5 in 51 minutes. It started on the tree of
-commit f85b080 with `tb/pending` emptied; the netlist bench change of
-commit 70a5ebe landed while it ran, before its faults check. Its figures are
-in `runs/signoff.csv`. Later commits change documentation, the project's
-own checks and the ECO named above, and leave the design and its
-constraints as they were.
+(run func-3) and are measured again by every whole sign-off. The physical
+and sign-off figures are from run route-7: the RTL of commit a8d14a6 built
+with the flow of commits e2fb427 (to detailed route) and 791ce30 (ECO
+stages, fill and stream) at `THREADS=8`, the views of commit 7e10ca6, and
+the whole sign-off at commit 052694f. Its figures are in `runs/signoff.csv`.
+Later commits change documentation and run records only.
 
 ### Targets against measured figures
 
 | Target (specification section 10) | Limit | Measured | Run |
 |---|---|---|---|
-| setup, func and capture, worst of all clocks, SS / TT / FF | 0 ps | +8.1 / +187.8 / +263.6 ps | route-5 |
-| setup at SS by clock, adc_clk / dmd_clk / hclk (ECO report) | 0 ps | +11.3 / +8.1 / +1432.5 ps | route-5 |
-| hold, every mode, SS / TT / FF | 0 ps | +27.0 / +15.1 / +6.3 ps | route-5 |
-| setup in shift, SS / TT / FF | 0 ps | +369.2 / +537.3 / +626.7 ps | route-5 |
-| adc_clk insertion, func and capture (max over flops and register files) | 350 ps | 302.0 ps | route-5 |
-| dmd_clk insertion, func and capture | 350 ps | 327.1 ps | route-5 |
-| skew adc / dmd / hclk, func | 80 ps | 64.9 / 49.9 / 50.8 ps | route-5 |
-| skew in shift (scan_clk) adc / dmd / hclk | 80 ps | 64.9 / 49.9 / 50.8 ps | route-5 |
-| skew in capture, adc / dmd / hclk (scan_clk) | 80 ps | 64.9 / 49.9 / 50.8 ps | route-5 |
-| OCC control flops, insertion | 350 ps | 26.6 ps (adc), 27.4 ps (dmd) | route-5 |
-| clock slew at register pins, TT | 60 ps | 36.9 ps | route-5 |
-| SLVT share | 32% | 5.4% | route-5 |
-| outline | 1.6:1 | 217.8 x 136.1 um, 1.600:1 | route-5 |
-| utilization at start | 46% | 45.8% with 3.0% hold strips | route-5 |
-| routing layers | M1 to M7 | M2 to M7, 0 router markers | route-5 |
-| static IR drop VDD / VSS | 3% | 2.21% / 2.66% (13.9 / 16.8 mV) | route-5 |
-| power at SS, workload run | none | 123.3 mW, of which 91.2 mW register files | route-5 |
-| cells after synthesis | 159,000 (1.5 x 106,000) | 73,460 (first synthesis 88,880) | route-4 |
-| cells after routing | none | 81,930 | route-5 |
-| macros | 14 | 14 | route-5 |
-| lane capacity | 844 MS/s | 1000.0 MS/s | func-3 |
-| line and branch coverage | 90% | 99.4%, 98.5% | func-3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | func-3 |
+| setup, func and capture, worst of all clocks, SS / TT / FF | 0 ps | +10.3 / +202.9 / +272.7 ps | route-7 |
+| setup at SS by clock, adc_clk / dmd_clk / hclk (second ECO report) | 0 ps | +16.3 / +10.3 / +1414.6 ps | route-7 |
+| hold, every mode, SS / TT / FF | 0 ps | +22.5 / +15.1 / +9.1 ps | route-7 |
+| setup in shift, SS / TT / FF | 0 ps | +372.9 / +541.0 / +629.7 ps | route-7 |
+| adc_clk insertion, func and capture (max over flops and register files) | 350 ps | 276.0 ps | route-7 |
+| dmd_clk insertion, func and capture | 350 ps | 338.9 ps | route-7 |
+| skew adc / dmd / hclk, func and capture | 80 ps | 52.5 / 54.7 / 49.3 ps | route-7 |
+| skew in shift (scan_clk) adc / dmd / hclk | 80 ps | 52.5 / 54.7 / 49.3 ps | route-7 |
+| OCC control flops, insertion | 350 ps | 26.6 ps (adc), 27.6 ps (dmd) | route-7 |
+| clock slew at register pins, TT | 60 ps | 57.2 ps at `u_regs.coef_wen[0]` | route-7 |
+| SLVT share | 32% | 5.5% | route-7 |
+| outline | 1.6:1, die area 28,600 um2 | core 210.4 x 131.5 um, 1.600:1; die 212.6 x 133.7 um, 28,414 um2 | route-7 |
+| utilization at start | 46% | 45.8% after taps, hold strips 3.0% of the core in the free area | route-7 |
+| routing layers | M1 to M7 | M2 to M7, 0 router markers | route-7 |
+| static IR drop VDD / VSS | 3% | 1.93% / 2.14% (12.2 / 13.5 mV) | route-7 |
+| power at SS, workload run | none | 123.5 mW, of which 91.2 mW register files (typical-only model, estimate) | route-7 |
+| cells after synthesis | 159,000 (1.5 x 106,000) | 73,460 (first synthesis 88,880) | route-7 |
+| cells after routing | none | 81,817 | route-7 |
+| macros | 14 | 14 | route-7 |
+| lane capacity | 844 MS/s | 1000.0 MS/s | route-7 |
+| line and branch coverage | 90% | 99.4%, 98.5% | route-7 |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | route-7 |
+
+### Release 1.0
+
+Release 1.0 is the layout of run route-7, signed off at commit 052694f;
+the commits after it change documentation and run records only. Its
+hand-off views are built by `make views` and listed with their sizes and
+SHA-256 checksums in `doc/release_notes.rst`:
+
+| View | Files |
+|---|---|
+| layout | `build/views/verdin_ddc.gds`, register files as empty cells named as in their LEF |
+| abstract | `views/verdin_ddc.lef`: outline, pins, M7 supply straps, obstructions to M7 |
+| timing models | `views/verdin_ddc_<mode>_<corner>.lib` (latest delays, `read_liberty -max`) and `views/verdin_ddc_<mode>_<corner>_early.lib` (earliest clock-to-output, `-min`), func, shift and capture at SS, TT and FF |
+| constraints | `views/verdin_ddc_<mode>.sdc`, one standalone SDC per mode, budgets resolved at SS |
+| netlists | `build/views/verdin_ddc.v`, and `verdin_ddc_physical.v` with taps and fillers |
+| parasitics | `build/views/verdin_ddc_<corner>.spef` for SS, TT and FF (one extraction) |
+| OCC record | `runs/occ-1.rst` (route-5 netlist) and `runs/route-7.rst` (route-7 netlist) |
+| integration notes | `doc/integration.rst` |
+
+The sign-off compares the committed text views with the rebuilt ones
+(`[[rebuilt]]`, 22 of 22 in route-7), and `make check-model` times each
+model pair in a one-instance top against flat timing of the routed block.
+That check passed on route-5's views and fails on route-7's (Open).
 
 ### Closed
 
-- Specification, interface and review table (DR-01 to DR-24, all with a fix); bit-accurate model and ten vector cases.
+- Specification, interface and review table (DR-01 to DR-28, all with a fix); bit-accurate model and ten vector cases.
 - Full RTL with 14 register files and two OCCs. **RTL freeze is declared at commit a8d14a6.** After it, an RTL change needs a reason from a report, a review or a failing test.
 - Top-level bench of twelve runs and two unit benches (stopped clocks across transfers and the slice buffer clear), all passing; coverage and mutants in CI.
-- Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with OCC control flops on their gate's net and register files on repeated branches, global and detailed route, a scripted ECO (port buffers, OCC arming branches, distant clock sinks moved to nearer buffers, clock leaf split, hold and setup repair), fill and stream.
-- Whole sign-off of the routed design in func, shift and capture (route-5): **SIGNOFF PASS**. Timing, clocks, electrical, routing, DRC (on the 62 of 308 windows that the sign-off draws, and on two further draws of 62 with other seeds), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs and the nine planted faults all pass.
-- Own checks of the final database, each seen to fail on a planted fault: OCC pulses over 50 shift-to-capture switches per domain, four-state X check, SLVT share, clock insertion and skew in every mode, scan shift through all 8 chains, the proof of the hold cuts inside scan_clk in shift (`scripts/shift_hold_cuts.tcl`), floorplan. `make signoff` runs them with the sign-off.
-- The five crossing hold cuts that fall inside scan_clk in shift, which the sign-off leaves to the project, are proved on the netlist: each ends on a scan flop's D pin with SE from scan_en through buffers, or on a synchronizer first stage that drives only such D pins (616 endpoints in route-5).
+- Frozen outline: cells, taps and macros fill 46% of a 210.4 x 131.5 um core (die 28,414 um2 against the 28,600 um2 goal), with the hold strips in the free area. Placement spreads the lane over the east region (`runs/route-6.rst`).
+- Repeatable build: synthesis sorts the design after `splitnets`, and two fresh clones gave byte-identical netlists and databases from synthesis to the tree at `THREADS=8` (`runs/route-6.rst`).
+- Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with OCC control flops on their gate's net and register files on repeated branches ending at their pins, global and detailed route, two scripted ECO stages (port buffers, OCC arming branches, distant clock sinks, clock leaf splits, then repair on the extracted wires), fill and stream. Repair works to 10 ps of setup and hold margin (specification section 10.1).
+- Whole sign-off of route-7 in func, shift and capture, built from a clean checkout: **SIGNOFF PASS**, and SIGNOFF PASS again under the release bars. Timing, clocks, electrical, routing, DRC (on the windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs, the rebuilt views, the die-area and lane goals and the nine planted faults all pass. The lock check was N/A in the clone, which has no lock folder beside it, and passes in the repository.
+- Own checks of the final database, each seen to fail on a planted fault: OCC pulses at each root and at a flop of each tree, four-state X check, SLVT share, clock insertion and skew in every mode (judged at SS, TT and FF reported), scan shift through all 8 chains, the proof of the hold cuts inside scan_clk in shift, floorplan. `make signoff` runs them and the timing model check with the sign-off.
+- Hand-off views and the integration notes (above); the timing model check is in place and fails on route-7 (Open).
 
 ### Open
 
-- The farthest history files cannot reach the planned 40 ps clock lead over the median adc flop; they arrive up to 33 ps after it, inside the skew limit (`runs/cts-3.rst`).
-- Synthesis is not byte-repeatable: two runs of the same RTL differ in the numbers of some internal nets of `u_fft.u_s3` and `u_fft.u_split` and are otherwise equal. Every synthesis therefore reruns the flow from the floorplan, and a make from a clean checkout gives a layout of its own rather than route-5's.
+- The farthest history files cannot reach the planned 40 ps clock lead over the median adc flop. With a repeater at their pins they arrive 14.1 ps (hist0), 7.7 ps (hist5) and 4.9 ps (hist1) after it, against 33 ps in route-5, inside the skew limit. The coefficient files' hclk write clocks are 22 to 31 ps late (`runs/route-7.rst`).
+- The clock slew at `u_regs.coef_wen[0]` is 57.2 ps at TT against 60 ps. The ECO hangs the coefficient write-enable flops on their files' branches, whose last repeater now also drives the file's 25 fF clock pin. The fix belongs in the tree stage (hclk clustering by place), which would rerun the design from the tree.
+- The dmd_clk insertion delay is 338.9 ps against 350 ps, 11 ps of room.
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
-- The insertion delay and skew are measured by the project's report at SS only; the sign-off's own clock figures cover TT and FF.
-- Hold at FF has 6.3 ps of margin at the slice buffer's write data, and setup at SS 8.1 ps in the lane's scheduler; a chip top that times the block flat should allow for a few ps more hold inside the block.
+- **The timing model check fails on route-7** (row `timing_model` in `tb/pending`, so `make signoff` ends with an error after the sign-off and the own checks pass). The late models' latest clock-to-output at the east outputs (`out_q`, `out_i`) is up to 6.1 ps (SS) and 8.3 ps (FF) below flat timing, against a 5 ps tolerance: 7, 10 and 19 figures beyond it at SS, TT and FF in each mode. `write_timing_model` lumps the port wire's load, and route-7's east port wires are longer than route-5's, where the check passed. Setup, hold and the early models agree. The fix is to time the late delay tables flat per load point, as the early models already are.
+- The standalone SDCs of the views hold their budgets' clock offsets at SS; at TT and FF they make output hold pessimistic and input hold optimistic (`doc/integration.rst`, section 1.1). The Liberty models carry no derate, and the late model takes its load as lumped: at the 92 and 184 fF table points the flat earliest arrival exceeds the late model by up to 11.5 ps at FF. The timing model check compares the 10 fF point only.
+- The three SPEF views are one extraction, because the platform has one extraction corner.
+- Hold inside the block is +9.1 ps at FF (capture, `hwdata[5]` to coefficient file 2) and setup +10.3 ps at SS (the NCO frequency-word path from `slot_ctx[2]`). A chip top that times the block flat should allow for a few ps more hold inside it.
+- Register-file power and the IR drop near the files rest on the platform's typical-only model and the locked per-file power, so they are estimates.
+- Route-7 was built from a fresh clone with an empty `build/`, but with the developer's HOME, and its flow stages ran in two parts (to detailed route at commit e2fb427, then the ECO stages at commit 791ce30) because the second ECO stage was added while it ran. A single `make signoff` from a fresh clone and an empty HOME, following this README alone, was not run; CI runs the test command that way.
+- Small repeated code remains: the driver loops in `eco.tcl`, the create lines of `insert_buffer_at` and `insert_driver_buffer`, and the input declarations of the netlist benches.
 
 ## Layout of the repository
 
@@ -108,6 +130,7 @@ constraints as they were.
 | `flow/` | Yosys script and OpenROAD stage scripts, driven by the `Makefile` |
 | `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion, shift hold cuts) and `own_checks.sh`, which runs them on the final database |
 | `signoff/` | sign-off configuration and the specification's locked limits |
+| `views/` | hand-off text views (LEF, Liberty, standalone SDC), written by `make views` and compared with the rebuilt ones by the sign-off |
 | `runs/` | run records, layout picture and report excerpts |
 
 ## Tools
@@ -130,9 +153,19 @@ stitched database.
 Flow stages are make targets, each saving a database under `build/flow/`
 and rerun only when the content of its inputs changes:
 
-    make synth floorplan pdn place scan cts grt route eco fill final THREADS=8
+    make synth floorplan pdn place scan cts grt route eco eco2 fill final THREADS=8
 
-`make signoff` builds the design to GDS and then runs the whole sign-off
-(`signoff run signoff/verdin_ddc.toml -j 3 --record`) and the own checks on
-the final database (`scripts/own_checks.sh`). It takes about two hours on
-8 threads to the GDS and one more for the sign-off, and runs outside CI.
+Runs repeat exactly at a fixed `THREADS`; the stage hashes include it, so
+a change of thread count reruns the flow from the floorplan.
+
+`make views` writes the hand-off views of the final database into
+`build/views/` (about 20 minutes), and `make check-model` times each Liberty
+model pair against flat timing of the routed block (about 5 minutes).
+
+`make signoff` builds the design to GDS and the views, and then runs the
+whole sign-off (`signoff run signoff/verdin_ddc.toml -j 3 --record`), the
+own checks on the final database (`scripts/own_checks.sh`) and the timing
+model check. From an empty `build/` it takes about two and a half hours on
+8 threads to the GDS, 20 minutes for the views and about an hour for the
+checks, and runs outside CI. The release bars are applied by
+`signoff run signoff/verdin_ddc.toml --release`.
