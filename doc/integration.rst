@@ -19,7 +19,7 @@ specified in Verdin-DDC Channelizer and Down-Converter (the block
 specification), and the ports and registers in Verdin-DDC Ports and
 Registers.
 
-Every measured figure in these notes comes from run route-5, whose final
+Every measured figure in these notes comes from run route-7, whose final
 database passed the whole sign-off. The figure tables are written by
 ``scripts/integration_tables.tcl`` from a final database, the parasitics that
 its ECO stage extracted and the report of a sign-off run on the same
@@ -72,17 +72,17 @@ mean clock arrivals of section 3.2 at that corner.
 -----------
 
 The block is a rectangle with its long side west to east. The outline of
-route-5 is given below.
+route-7 is given below.
 
 .. table:: Outline
 
    ===============================  =======================================
    Item                             Value
    ===============================  =======================================
-   die, west to east                219.942 um
-   die, south to north              138.240 um
-   die area                         30404.8 um2
-   core, from the die's lower left  (1.080, 1.080) to (218.862, 137.160) um
+   die, west to east                212.598 um
+   die, south to north              133.650 um
+   die area                         28413.7 um2
+   core, from the die's lower left  (1.080, 1.080) to (211.518, 132.570) um
    core aspect ratio                1.600:1
    register files                   14
    signal routing layers            M2 to M7
@@ -97,45 +97,45 @@ die's lower left corner, along y on the west and east edges and along x on
 the north and south edges. The bits of a bus are interleaved with their
 neighbours as the pin placer left them, so the order along an edge is taken
 from ``verdin_ddc.lef``. A bus whose bits lie more than 10 um apart is shown
-in two rows. The pins of route-5 are given below.
+in two rows. The pins of route-7 are given below.
 
 .. table:: Signal pins by edge
 
    =====  ==============  =========  ====  =====  =============  =========  =======
    Edge   Port            Direction  Bits  Layer  Shape (um)     From (um)  To (um)
    =====  ==============  =========  ====  =====  =============  =========  =======
-   west   adc_data[19:0]  input      20    M4     0.084 x 0.024  68.076     70.188
-   west   adc_frame       input      1     M4     0.084 x 0.024  68.268     68.268
-   west   adc_rst_n       input      1     M4     0.084 x 0.024  68.460     68.460
-   west   adc_clk         input      1     M4     0.096 x 0.024  69.132     69.132
-   north  hwdata[31:0]    input      32    M5     0.024 x 0.084  105.420    113.388
-   north  haddr[11:2]     input      10    M5     0.024 x 0.084  106.476    110.508
-   north  hrdata[31:0]    output     32    M5     0.024 x 0.084  106.572    112.332
-   north  hsel            input      1     M5     0.024 x 0.084  106.668    106.668
-   north  hreadyout       output     1     M5     0.024 x 0.084  107.532    107.532
-   north  hsize[2:0]      input      3     M5     0.024 x 0.084  108.780    111.948
-   north  hresp           output     1     M5     0.024 x 0.084  108.876    108.876
-   north  hwrite          input      1     M5     0.024 x 0.084  109.452    109.452
-   north  htrans[1]       input      1     M5     0.024 x 0.084  109.932    109.932
-   north  hclk            input      1     M5     0.024 x 0.096  109.980    109.980
-   north  hresetn         input      1     M5     0.024 x 0.084  110.700    110.700
-   north  hready          input      1     M5     0.024 x 0.084  111.084    111.084
-   north  htrans[0]       input      1     M5     0.024 x 0.084  136.140    136.140
-   north  haddr[1:0]      input      2     M5     0.024 x 0.084  136.236    136.332
-   east   out_valid       output     1     M4     0.084 x 0.024  67.692     67.692
-   east   out_q[11:0]     output     12    M4     0.084 x 0.024  67.788     70.380
-   east   out_i[11:0]     output     12    M4     0.084 x 0.024  68.172     70.476
-   east   out_ctx[2:0]    output     3     M4     0.084 x 0.024  69.036     69.900
-   east   dmd_clk         input      1     M4     0.096 x 0.024  69.132     69.132
-   east   out_ready       input      1     M4     0.084 x 0.024  69.324     69.324
-   east   dmd_rst_n       input      1     M4     0.084 x 0.024  70.572     70.572
-   south  scan_out[7:0]   output     8     M5     0.024 x 0.084  109.068    110.604
-   south  scan_in[7:0]    input      8     M5     0.024 x 0.084  109.356    110.508
-   south  occ_dmd_double  input      1     M5     0.024 x 0.084  109.932    109.932
-   south  scan_clk        input      1     M5     0.024 x 0.096  109.980    109.980
-   south  scan_en         input      1     M5     0.024 x 0.084  110.700    110.700
-   south  test_mode       input      1     M5     0.024 x 0.084  110.796    110.796
-   south  occ_adc_double  input      1     M5     0.024 x 0.084  110.892    110.892
+   west   adc_data[19:0]  input      20    M4     0.084 x 0.024  65.772     67.884
+   west   adc_frame       input      1     M4     0.084 x 0.024  65.964     65.964
+   west   adc_rst_n       input      1     M4     0.084 x 0.024  66.156     66.156
+   west   adc_clk         input      1     M4     0.096 x 0.024  66.828     66.828
+   north  hwdata[31:0]    input      32    M5     0.024 x 0.084  101.772    109.740
+   north  hrdata[31:0]    output     32    M5     0.024 x 0.084  102.828    108.972
+   north  hready          input      1     M5     0.024 x 0.084  103.212    103.212
+   north  haddr[11:2]     input      10    M5     0.024 x 0.084  103.500    109.836
+   north  hsize[2:0]      input      3     M5     0.024 x 0.084  103.788    109.260
+   north  hsel            input      1     M5     0.024 x 0.084  104.844    104.844
+   north  hreadyout       output     1     M5     0.024 x 0.084  105.228    105.228
+   north  hresetn         input      1     M5     0.024 x 0.084  106.092    106.092
+   north  hclk            input      1     M5     0.024 x 0.096  106.284    106.284
+   north  hwrite          input      1     M5     0.024 x 0.084  108.588    108.588
+   north  hresp           output     1     M5     0.024 x 0.084  109.068    109.068
+   north  htrans[1]       input      1     M5     0.024 x 0.084  109.356    109.356
+   north  htrans[0]       input      1     M5     0.024 x 0.084  131.532    131.532
+   north  haddr[1:0]      input      2     M5     0.024 x 0.084  131.628    131.724
+   east   out_valid       output     1     M4     0.084 x 0.024  65.388     65.388
+   east   out_q[11:0]     output     12    M4     0.084 x 0.024  65.484     68.076
+   east   out_i[11:0]     output     12    M4     0.084 x 0.024  65.868     68.172
+   east   out_ctx[2:0]    output     3     M4     0.084 x 0.024  66.732     67.596
+   east   dmd_clk         input      1     M4     0.096 x 0.024  66.828     66.828
+   east   out_ready       input      1     M4     0.084 x 0.024  67.020     67.020
+   east   dmd_rst_n       input      1     M4     0.084 x 0.024  68.268     68.268
+   south  occ_adc_double  input      1     M5     0.024 x 0.084  105.324    105.324
+   south  scan_out[7:0]   output     8     M5     0.024 x 0.084  105.420    107.244
+   south  scan_in[7:0]    input      8     M5     0.024 x 0.084  105.612    107.148
+   south  test_mode       input      1     M5     0.024 x 0.084  105.708    105.708
+   south  scan_clk        input      1     M5     0.024 x 0.096  106.284    106.284
+   south  occ_dmd_double  input      1     M5     0.024 x 0.084  106.380    106.380
+   south  scan_en         input      1     M5     0.024 x 0.084  106.860    106.860
    =====  ==============  =========  ====  =====  =============  =========  =======
 
 ``haddr[1:0]`` and ``htrans[0]`` are not read by the block, because it
@@ -168,8 +168,8 @@ timed in an OpenSTA session of its own.
 
 SS is held to the specification's limits, 350 ps of insertion for
 ``adc_clk`` and ``dmd_clk`` in every mode and 80 ps of skew in each domain,
-and route-5 meets both. TT and FF carry no limit and are given for balancing
-the converter and demodulator trees. The insertion delay of route-5 is given
+and route-7 meets both. TT and FF carry no limit and are given for balancing
+the converter and demodulator trees. The insertion delay of route-7 is given
 below as the earliest and latest pin of each group.
 
 .. table:: Clock insertion delay, port to clock pin, min to max (ps)
@@ -177,21 +177,21 @@ below as the earliest and latest pin of each group.
    =======  ========  =======  ====  ==============  ==============  ==============
    Mode     Clock     Domain   Pins  SS              TT              FF
    =======  ========  =======  ====  ==============  ==============  ==============
-   func     adc_clk   adc      5393  237.1 to 302.0  180.3 to 233.6  150.4 to 197.6
-   func     adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
-   func     dmd_clk   dmd      6050  277.3 to 327.1  207.5 to 247.8  169.3 to 205.5
-   func     dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
-   func     hclk      hclk     170   154.5 to 205.4  115.5 to 156.5  95.0 to 130.8
-   shift    adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
-   shift    dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
-   shift    scan_clk  adc      5393  304.8 to 369.7  234.0 to 287.3  196.7 to 243.8
-   shift    scan_clk  dmd      6050  342.8 to 392.7  259.5 to 299.8  213.9 to 250.1
-   shift    scan_clk  hclk     170   195.3 to 246.1  147.9 to 188.8  123.0 to 158.8
-   capture  adc_clk   adc      5393  237.1 to 302.0  180.3 to 233.6  150.4 to 197.6
-   capture  adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.1
-   capture  dmd_clk   dmd      6050  277.3 to 327.1  207.5 to 247.8  169.3 to 205.5
-   capture  dmd_clk   occ_dmd  9     27.2 to 27.4    19.9 to 20.1    16.5 to 16.7
-   capture  scan_clk  hclk     170   195.3 to 246.1  147.9 to 188.8  122.2 to 157.9
+   func     adc_clk   adc      5393  223.5 to 276.0  164.7 to 208.8  133.6 to 174.1
+   func     adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
+   func     dmd_clk   dmd      6050  284.1 to 338.9  211.0 to 256.0  171.0 to 212.1
+   func     dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
+   func     hclk      hclk     170   158.9 to 208.2  118.4 to 159.2  97.5 to 133.0
+   shift    adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
+   shift    dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
+   shift    scan_clk  adc      5393  298.9 to 351.4  223.4 to 267.4  183.4 to 223.8
+   shift    scan_clk  dmd      6050  344.2 to 398.9  259.0 to 304.1  212.4 to 253.5
+   shift    scan_clk  hclk     170   197.6 to 246.8  149.2 to 190.0  124.4 to 159.9
+   capture  adc_clk   adc      5393  223.5 to 276.0  164.7 to 208.8  133.6 to 174.1
+   capture  adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
+   capture  dmd_clk   dmd      6050  284.1 to 338.9  211.0 to 256.0  171.0 to 212.1
+   capture  dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
+   capture  scan_clk  hclk     170   197.6 to 246.8  149.2 to 190.0  123.5 to 159.1
    =======  ========  =======  ====  ==============  ==============  ==============
 
 In shift, ``scan_clk`` reaches all three domains through the scan gate of
@@ -206,7 +206,7 @@ figures by the difference in its delay and output slew.
 Every port budget counts from the mean clock arrival at the registers on the
 block's port paths, at each corner. A chip register that talks to a port of
 the block is balanced when its clock edge comes this long after the edge at
-the block's clock pin. The mean arrivals of the route-5 sign-off are given
+the block's clock pin. The mean arrivals of the route-7 sign-off are given
 below for the clocks that the budgets of each mode name.
 
 .. table:: Mean clock arrival at the port registers (ps)
@@ -214,13 +214,13 @@ below for the clocks that the budgets of each mode name.
    =======  ========  =====  =====  =====
    Mode     Clock     SS     TT     FF
    =======  ========  =====  =====  =====
-   func     adc_clk   242.7  180.8  148.3
-   func     dmd_clk   285.9  214.0  175.7
-   func     hclk      153.2  116.1  97.6
-   shift    scan_clk  327.0  247.1  204.6
-   capture  adc_clk   242.7  180.8  148.3
-   capture  dmd_clk   285.9  214.0  175.7
-   capture  scan_clk  190.7  146.0  123.0
+   func     adc_clk   242.3  181.3  149.1
+   func     dmd_clk   296.5  221.5  181.7
+   func     hclk      153.7  115.9  96.8
+   shift    scan_clk  333.0  251.4  208.1
+   capture  adc_clk   242.3  181.3  149.1
+   capture  dmd_clk   296.5  221.5  181.7
+   capture  scan_clk  189.1  144.3  121.2
    =======  ========  =====  =====  =====
 
 4 Port Budgets
@@ -282,21 +282,21 @@ their clocks. Inside the block each reaches its synchronizer within 800 ps.
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps over the M6
 straps. The M7 straps are the supply pins, so the chip lands its contacts on
 them from M8. A VSS strap and its VDD neighbour are 0.48 um apart. The supply
-pins of route-5 are given below.
+pins of route-7 are given below.
 
 .. table:: Supply pins
 
    ===  =====  ======  =========  ==========  =================  ==========  ================
    Net  Layer  Straps  Direction  Width (um)  First centre (um)  Pitch (um)  Extent (um)
    ===  =====  ======  =========  ==========  =================  ==========  ================
-   VDD  M7     20      vertical   0.544       4.104              10.800      1.071 to 137.169
-   VSS  M7     20      vertical   0.544       3.080              10.800      1.071 to 137.169
+   VDD  M7     20      vertical   0.544       4.104              10.800      1.071 to 132.579
+   VSS  M7     20      vertical   0.544       3.080              10.800      1.071 to 132.579
    ===  =====  ======  =========  ==========  =================  ==========  ================
 
 5.2 Static IR drop
 ------------------
 
-The route-5 sign-off computed the static drop at SS and 0.63 V in func,
+The route-7 sign-off computed the static drop at SS and 0.63 V in func,
 with the power of the bench's workload run and with ideal supplies on the
 block's 20 straps of each rail. The power of that run is given below. The
 register files take most of it, and their figure rests on the kit's
@@ -307,9 +307,9 @@ typical-only view, so it is an estimate.
    ================  ================
    Item              Value
    ================  ================
-   total             123.3 mW
+   total             123.5 mW
    register files    91.2 mW
-   leakage           2.7 mW
+   leakage           2.8 mW
    current from VDD  196 mA at 0.63 V
    ================  ================
 
@@ -323,8 +323,8 @@ block's straps, are given below.
    ====  ===============  ============  ======================
    Rail  Block            Limit         Left for the chip grid
    ====  ===============  ============  ======================
-   VDD   2.21% (13.9 mV)  3% (18.9 mV)  0.79% (5.0 mV)
-   VSS   2.66% (16.8 mV)  3% (18.9 mV)  0.34% (2.1 mV)
+   VDD   1.93% (12.2 mV)  3% (19.0 mV)  1.07% (6.8 mV)
+   VSS   2.14% (13.5 mV)  3% (18.9 mV)  0.86% (5.4 mV)
    ====  ===============  ============  ======================
 
 The chip grid must keep its own drop to every copy's straps within the last
@@ -386,22 +386,22 @@ The eight chains are stitched by location inside their clock domains. Every
 link runs from a flop's QN to the next flop's SI, so the data is inverted at
 each flop. Reset synchronizers, OCC control flops and synchronizer first
 stages are on no chain. The full order is in ``verdin_ddc.v``. The chains of
-route-5 are given below, each traced from its scan input to its scan output.
+route-7 are given below, each traced from its scan input to its scan output.
 
 .. table:: Scan chains
 
-   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
-   Chain  Domain  Input       Output       Flops  First flop, at scan_in                                         Last flop, at scan_out
-   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
-   0      adc     scan_in[0]  scan_out[0]  1339   ``u_front.u_mac.g_tap[4].g_lane[1].product_sum[10]$_DFF_P_``   ``u_front.u_coef.coef_data[188]$_DFF_P_``
-   1      adc     scan_in[1]  scan_out[1]  1339   ``u_front.u_mac.g_tap[2].g_lane[1].product_carry[6]$_DFF_P_``  ``u_front.u_mac.g_tap[3].g_lane[3].product_carry[5]$_DFF_P_``
-   2      adc     scan_in[2]  scan_out[2]  1339   ``u_front.u_coef.coef_data[67]$_DFF_P_``                       ``u_front.u_coef.coef_data[116]$_DFF_P_``
-   3      adc     scan_in[3]  scan_out[3]  1338   ``u_front.u_mac.g_tap[3].g_lane[2].product_sum[14]$_DFF_P_``   ``u_select.word_2[33]$_DFFE_PP_``
-   4      dmd     scan_in[4]  scan_out[4]  2010   ``u_lane.u_nco.g_context[0].phase[4]$_DFF_P_``                 ``u_regs.u_dmd_bank.farrow_step[35]$_SDFFE_PP0P_``
-   5      dmd     scan_in[5]  scan_out[5]  2010   ``u_lane.u_halfband.hb_ctx[2]$_DFF_P_``                        ``u_lane.u_farrow.g_context[4].pos[7]$_DFF_P_``
-   6      dmd     scan_in[6]  scan_out[6]  2010   ``u_lane.u_out.entries[849]$_DFF_P_``                          ``u_lane.u_out.entries[441]$_DFF_P_``
-   7      hclk    scan_in[7]  scan_out[7]  156    ``u_regs.coef_wen[0]$_SDFF_PP0_``                              ``u_regs.u_dmd_transfer.bank_data[17]$_DFFE_PP_``
-   =====  ======  ==========  ===========  =====  =============================================================  =============================================================
+   =====  ======  ==========  ===========  =====  ================================================================  ==============================================================
+   Chain  Domain  Input       Output       Flops  First flop, at scan_in                                            Last flop, at scan_out
+   =====  ======  ==========  ===========  =====  ================================================================  ==============================================================
+   0      adc     scan_in[0]  scan_out[0]  1339   ``u_front.u_mac.g_tap[4].g_lane[1].product_sum[7]$_DFF_P_``       ``u_front.u_coef.coef_data[263]$_DFF_P_``
+   1      adc     scan_in[1]  scan_out[1]  1339   ``u_front.u_mac.g_tap[1].g_lane[0].product_carry[12]$_DFF_P_``    ``u_front.u_mac.g_tap[1].g_lane[2].product_carry[14]$_DFF_P_``
+   2      adc     scan_in[2]  scan_out[2]  1339   ``u_front.u_mac.g_tap[4].g_lane[2].product_sum[3]$_DFF_P_``       ``u_front.u_coef.coef_data[155]$_DFF_P_``
+   3      adc     scan_in[3]  scan_out[3]  1338   ``u_regs.u_adc_bank.pending_set[1]$_DFFE_PP_``                    ``u_select.word_2[7]$_DFFE_PP_``
+   4      dmd     scan_in[4]  scan_out[4]  2010   ``u_regs.u_dmd_transfer.u_request_sync.sync_rest[1][1]$_DFF_P_``  ``u_regs.u_dmd_bank.freq_shadow[19]$_SDFFE_PP0P_``
+   5      dmd     scan_in[5]  scan_out[5]  2010   ``u_lane.u_out.entries[182]$_DFF_P_``                             ``u_lane.u_farrow.g_context[1].pos[6]$_DFF_P_``
+   6      dmd     scan_in[6]  scan_out[6]  2010   ``u_lane.u_out.entries[745]$_DFF_P_``                             ``u_lane.u_farrow.g_rows[0].t2[15]$_DFF_P_``
+   7      hclk    scan_in[7]  scan_out[7]  156    ``u_regs.coef_wen[0]$_SDFF_PP0_``                                 ``u_regs.u_dmd_transfer.bank_data[13]$_DFFE_PP_``
+   =====  ======  ==========  ===========  =====  ================================================================  ==============================================================
 
 7 Register Files
 ================
@@ -413,27 +413,27 @@ as empty cells under their master names, and the block's DRC and LVS took
 them as black boxes. The chip must bring a layout of both masters that
 matches their LEF and merge it into these cells before its own DRC and LVS.
 Timing through them uses the typical view with a 10% derate, so every margin
-that rests on them is an estimate. The placements of route-5 are given below.
+that rests on them is an estimate. The placements of route-7 are given below.
 
 .. table:: Register files
 
    ==============================  ==================  ===========  =================  ==============
    Instance                        Master              Orientation  Lower left (um)    Size (um)
    ==============================  ==================  ===========  =================  ==============
-   u_front.u_coef.u_coef0.u_rf     fakeregfile_32x46   R0           (25.488, 118.800)  6.080 x 16.800
-   u_front.u_coef.u_coef1.u_rf     fakeregfile_32x46   R0           (58.158, 118.800)  6.080 x 16.800
-   u_front.u_coef.u_coef2.u_rf     fakeregfile_32x46   R0           (90.828, 118.800)  6.080 x 16.800
-   u_front.u_coef.u_coef3.u_rf     fakeregfile_32x46   R0           (90.828, 2.160)    6.080 x 16.800
-   u_front.u_coef.u_coef4.u_rf     fakeregfile_32x46   R0           (58.158, 2.160)    6.080 x 16.800
-   u_front.u_coef.u_coef5.u_rf     fakeregfile_32x46   R0           (25.488, 2.160)    6.080 x 16.800
-   u_front.u_history.u_hist0.u_rf  fakeregfile_32x46   MY           (1.080, 118.800)   6.080 x 16.800
-   u_front.u_history.u_hist1.u_rf  fakeregfile_32x46   MY           (35.910, 118.800)  6.080 x 16.800
-   u_front.u_history.u_hist2.u_rf  fakeregfile_32x46   MY           (68.580, 118.800)  6.080 x 16.800
-   u_front.u_history.u_hist3.u_rf  fakeregfile_32x46   MY           (68.580, 2.160)    6.080 x 16.800
-   u_front.u_history.u_hist4.u_rf  fakeregfile_32x46   MY           (35.910, 2.160)    6.080 x 16.800
+   u_front.u_coef.u_coef0.u_rf     fakeregfile_32x46   R0           (24.408, 114.480)  6.080 x 16.800
+   u_front.u_coef.u_coef1.u_rf     fakeregfile_32x46   R0           (55.998, 114.480)  6.080 x 16.800
+   u_front.u_coef.u_coef2.u_rf     fakeregfile_32x46   R0           (87.534, 114.480)  6.080 x 16.800
+   u_front.u_coef.u_coef3.u_rf     fakeregfile_32x46   R0           (87.534, 2.160)    6.080 x 16.800
+   u_front.u_coef.u_coef4.u_rf     fakeregfile_32x46   R0           (55.998, 2.160)    6.080 x 16.800
+   u_front.u_coef.u_coef5.u_rf     fakeregfile_32x46   R0           (24.408, 2.160)    6.080 x 16.800
+   u_front.u_history.u_hist0.u_rf  fakeregfile_32x46   MY           (1.080, 114.480)   6.080 x 16.800
+   u_front.u_history.u_hist1.u_rf  fakeregfile_32x46   MY           (34.830, 114.480)  6.080 x 16.800
+   u_front.u_history.u_hist2.u_rf  fakeregfile_32x46   MY           (66.366, 114.480)  6.080 x 16.800
+   u_front.u_history.u_hist3.u_rf  fakeregfile_32x46   MY           (66.366, 2.160)    6.080 x 16.800
+   u_front.u_history.u_hist4.u_rf  fakeregfile_32x46   MY           (34.830, 2.160)    6.080 x 16.800
    u_front.u_history.u_hist5.u_rf  fakeregfile_32x46   MY           (1.080, 2.160)     6.080 x 16.800
-   u_slices.u_slice0.u_rf          fakeregfile_128x64  R0           (134.298, 71.280)  8.360 x 33.600
-   u_slices.u_slice1.u_rf          fakeregfile_128x64  R0           (134.298, 32.400)  8.360 x 33.600
+   u_slices.u_slice0.u_rf          fakeregfile_128x64  R0           (129.492, 69.120)  8.360 x 33.600
+   u_slices.u_slice1.u_rf          fakeregfile_128x64  R0           (129.492, 30.240)  8.360 x 33.600
    ==============================  ==================  ===========  =================  ==============
 
 8 Margins and Open Items
@@ -442,7 +442,7 @@ that rests on them is an estimate. The placements of route-5 are given below.
 8.1 Margins
 -----------
 
-The worst slack of the route-5 sign-off, with extracted parasitics and 5%
+The worst slack of the route-7 sign-off, with extracted parasitics and 5%
 OCV, is given below in ps.
 
 .. table:: Worst slack, extracted parasitics, 5% OCV (ps)
@@ -450,35 +450,37 @@ OCV, is given below in ps.
    =======  ========  ========  ========  =======  =======  =======
    Mode     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    =======  ========  ========  ========  =======  =======  =======
-   func     +8.1      +187.8    +263.6    +27.0    +15.1    +6.3
-   shift    +369.2    +537.3    +626.7    +27.0    +15.1    +6.3
-   capture  +8.1      +187.8    +263.6    +27.0    +15.1    +6.3
+   func     +10.3     +202.9    +272.7    +22.5    +15.1    +10.0
+   shift    +372.9    +541.0    +629.7    +22.5    +15.1    +10.0
+   capture  +10.3     +202.9    +272.7    +22.5    +15.1    +9.1
    =======  ========  ========  ========  =======  =======  =======
 
-In route-5, setup at SS has 8.1 ps in the lane's scheduler on ``dmd_clk``.
-Hold at FF has 6.3 ps at the write data of slice bank 1, and that figure
-rests on the register file's typical view. A chip top that times the block
-flat, with its own parasitics across the boundary, should allow for hold
-inside the block 4 to 6 ps worse than these figures. That leaves 0.3 to
-2.3 ps at the slice buffer's write data, so a flat run must be checked there
-before sign-off of the chip.
+In route-7, setup at SS has 10.3 ps on the NCO frequency-word path of
+``dmd_clk``. Hold at FF has 10.0 ps at the history files' write data in
+func and 9.1 ps at the bus write data of coefficient file 2 in capture, and
+those figures rest on the register files' typical view. A chip top that
+times the block flat, with its own parasitics across the boundary, should
+allow for hold inside the block 4 to 6 ps worse than these figures, which
+leaves about 3 to 6 ps, so a flat run must be checked there before sign-off
+of the chip.
 
 8.2 Open items
 --------------
 
-The items below were open when route-5 was signed off.
+The items below were open when route-7 was signed off.
 
 * The farthest history files cannot reach the planned 40 ps clock lead over
-  the median adc flop. They arrive up to 33 ps after it, inside the skew
-  limit.
-* Synthesis is not byte-repeatable. Two runs of the same RTL differ in the
-  numbers of some internal nets of ``u_fft.u_s3`` and ``u_fft.u_split``, so
-  a build from a clean checkout gives a layout of its own. The views and
-  these tables must come from one database.
+  the median adc flop. They arrive up to 14 ps after it, inside the skew
+  limit, and the coefficient files' hclk write clocks 22 to 31 ps after the
+  median hclk flop.
+* The clock slew at ``u_regs.coef_wen[0]`` is 57.2 ps at TT against 60 ps,
+  and the dmd_clk insertion delay 338.9 ps against 350 ps.
+* The late Liberty models give the east outputs' latest clock-to-output up
+  to 8.3 ps earlier than flat timing at FF (6.1 ps at SS), because the
+  model lumps the port wire's load. A chip that reads them for setup at its
+  receivers should allow that much, or time those ports flat.
+* The standalone SDCs hold their budgets' clock offsets at SS (section 1.1).
 * Booth recoding and carry-save rows are written out separately in five RTL
   files, where a shared recoder would serve all of them. It is an RTL change
   after freeze and was not made. It has no effect at the boundary.
-* The project's clock report holds insertion delay and skew to their limits
-  at SS only. TT and FF are reported without a verdict (section 3.1), and
-  the sign-off's own clock figures cover those corners.
 * The setup margin at SS and the hold margin at FF are small (section 8.1).
