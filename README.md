@@ -40,7 +40,8 @@ and sign-off figures are from run route-7: the RTL of commit a8d14a6 built
 with the flow of commits e2fb427 (to detailed route) and 791ce30 (ECO
 stages, fill and stream) at `THREADS=8`, the views of commit 7e10ca6, and
 the whole sign-off at commit 052694f. Its figures are in `runs/signoff.csv`.
-Later commits change documentation and run records only.
+Later commits change documentation, run records, the pending list
+(`tb/pending`) and the release-notes script, none of which the build reads.
 
 ### Targets against measured figures
 
@@ -72,7 +73,8 @@ Later commits change documentation and run records only.
 ### Release 1.0
 
 Release 1.0 is the layout of run route-7, signed off at commit 052694f;
-the commits after it change documentation and run records only. Its
+the commits after it change documentation, run records and the pending
+list only. Its
 hand-off views are built by `make views` and listed with their sizes and
 SHA-256 checksums in `doc/release_notes.rst`:
 
@@ -128,7 +130,7 @@ That check passed on route-5's views and fails on route-7's (Open).
 | `tests/` | vector cases, the netlist benches of the own checks (OCC, X, scan) and the planted faults |
 | `constraints/` | one SDC per mode (func, shift, capture), the flow's SDC, crossings and the clock check |
 | `flow/` | Yosys script and OpenROAD stage scripts, driven by the `Makefile` |
-| `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion, shift hold cuts) and `own_checks.sh`, which runs them on the final database |
+| `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion, shift hold cuts) and `own_checks.sh`, which runs them on the final database; the timing model check, the view generators (`scripts/views/`), the integration tables and the release-notes table |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | hand-off text views (LEF, Liberty, standalone SDC), written by `make views` and compared with the rebuilt ones by the sign-off |
 | `runs/` | run records, layout picture and report excerpts |
