@@ -85,8 +85,9 @@ beside it on the same build. Both took about 45 minutes and ended:
 
 The clone had no lock folder beside it, so lock was not applicable there;
 ``signoff run --only lock`` in the repository passed. The release run
-judged record against the committed ``runs/signoff.csv`` of route-5 and
-passed it.
+judged record against the ``runs/signoff.csv`` that the recording run
+beside it had written a few minutes earlier (cell area recorded as 11,739
+um2, measured 11,739), and passed it.
 
 .. table:: Worst slack of the whole sign-off, extracted parasitics, 5% OCV
 
