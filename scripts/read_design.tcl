@@ -18,32 +18,13 @@ source flow/settings.tcl
 # Corner libraries
 # ---------------------------------------------------------------------------
 
+source scripts/corner_libs.tcl
 if {![info exists design_corner]} {
   set design_corner SS
 }
-switch $design_corner {
-  SS {
-    set corner_libs $slow_libs
-  }
-  FF {
-    set corner_libs $fast_libs
-  }
-  TT {
-    # Typical corner (TT 0.7 V 25 C), every flavour
-    set corner_libs {}
-    foreach vt {LVT RVT SLVT} {
-      lappend corner_libs \
-        $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-    }
-  }
-  default {
-    puts "read_design: design_corner is $design_corner, not SS, TT or FF"
-    exit 1
-  }
+if {[catch {corner_libs $design_corner} corner_libs]} {
+  puts "read_design: $corner_libs"
+  exit 1
 }
 
 # ---------------------------------------------------------------------------

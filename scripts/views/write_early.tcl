@@ -100,18 +100,8 @@ foreach {match variable} [regexp -all -inline {variable_\d : (\w+);} $late] {
 # Libraries of the corner
 # ---------------------------------------------------------------------------
 
-# Typical corner (TT 0.70 V 25 C), every flavour
-set typical_libs {}
-foreach vt {LVT RVT SLVT} {
-  lappend typical_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-
-set corner_libs [dict get [list SS $slow_libs TT $typical_libs FF $fast_libs] $corner]
+source scripts/corner_libs.tcl
+set corner_libs [corner_libs $corner]
 foreach library [concat $corner_libs $macro_libs] {
   read_liberty $library
 }
