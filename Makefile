@@ -238,15 +238,23 @@ $(VIEWS_WORK)/sdc_check_%.txt: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK
 	  $(VIEWS_WORK)/figures_$*_standalone.txt $@.part
 	mv $@.part $@
 
-$(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl scripts/corner_libs.tcl
+# write_timing_model gives the pins, the checks and the load indexes. It keeps
+# the latest clock-to-output alone and reads it along a lumped port load, so
+# the late and the early model each get their delay tables timed flat again
+# per load point, for max and for min.
+$(VIEWS_WORK)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl scripts/corner_libs.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/liberty_$*.log scripts/views/write_liberty.tcl
 
-# write_timing_model keeps the latest clock-to-output alone, so the early
-# model is the late one with its delay tables timed flat again for min.
-$(VIEWS_OUT)/verdin_ddc_%_early.lib: $(VIEWS_OUT)/verdin_ddc_%.lib scripts/views/write_early.tcl scripts/corner_libs.tcl
-	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/early_$*.log scripts/views/write_early.tcl
+.PRECIOUS: $(VIEWS_WORK)/verdin_ddc_%.lib
+
+$(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/corner_libs.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_SIDE=max \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/late_$*.log scripts/views/write_tables.tcl
+
+$(VIEWS_OUT)/verdin_ddc_%_early.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/corner_libs.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_SIDE=min \
+	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/early_$*.log scripts/views/write_tables.tcl
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -1,6 +1,17 @@
 # ===========================================================================
-# write_early.tcl   Early timing model of the block for one mode and corner
+# write_tables.tcl   Late or early timing model of the block for one mode
+#                    and corner
 # ===========================================================================
+
+# VIEWS_SIDE max writes the late model, min the early one. Both start from
+# the model that write_liberty.tcl wrote with write_timing_model into the
+# work folder, and keep its pins, load indexes and setup, hold and clock tree
+# arcs. Each clock-to-output and combinational table is replaced by the
+# latest (max) or earliest (min) arrival and slew at the port, timed flat
+# with each load point set on the port. write_timing_model keeps the latest
+# arrival alone, and reads it with the load lumped on the port's net rather
+# than at the end of the extracted wire: on route-7's long east output wires
+# its tables were up to 8.25 ps earlier than flat timing.
 
 source flow/settings.tcl
 set_thread_count $thread_count
@@ -10,22 +21,30 @@ set mode       $::env(VIEWS_MODE)
 set corner     $::env(VIEWS_CORNER)
 set views_dir  $::env(VIEWS_OUT)
 set work_dir   $views_dir/work
-set late_name  verdin_ddc_${mode}_$corner
-set early_name ${late_name}_early
-file mkdir $work_dir
-
-# ---------------------------------------------------------------------------
-# Delay arcs of the late model
-# ---------------------------------------------------------------------------
-
-set channel [open $views_dir/$late_name.lib r]
-set late [read $channel]
-close $channel
-set start [string first "library ($late_name)" $late]
-if {$start < 0} {
-  error "$late_name.lib: library group $late_name not found"
+set side       $::env(VIEWS_SIDE)
+set raw_name   verdin_ddc_${mode}_$corner
+switch -- $side {
+  max     { set model_name $raw_name }
+  min     { set model_name ${raw_name}_early }
+  default { error "VIEWS_SIDE is $side, expected max or min" }
 }
-set model_lines [split [string range $late $start end] \n]
+
+# ---------------------------------------------------------------------------
+# Delay arcs of the model of write_timing_model
+# ---------------------------------------------------------------------------
+
+set channel [open $work_dir/$raw_name.lib r]
+set raw [read $channel]
+close $channel
+set start [string first "library ($raw_name)" $raw]
+if {$start < 0} {
+  error "$raw_name.lib: library group $raw_name not found"
+}
+if {![regexp {nom_voltage\s*:\s*(\S+);} $raw -> voltage]
+    || ![regexp {nom_temperature\s*:\s*(\S+);} $raw -> temperature]} {
+  error "$raw_name.lib: no nominal conditions"
+}
+set model_lines [split [string range $raw $start end] \n]
 
 # Arcs are keyed by output pin, related pin and timing type, and each holds
 # the load index of its tables.
@@ -53,25 +72,25 @@ foreach line $model_lines {
     if {$type in $delay_types} {
       set arc [list $pin $related $type]
       if {[dict exists $arcs $arc]} {
-        error "$late_name.lib: two $type arcs from $related to $pin"
+        error "$raw_name.lib: two $type arcs from $related to $pin"
       }
       dict set arcs $arc {}
     } elseif {$type ni $other_types} {
-      error "$late_name.lib: timing type $type at $pin is not handled"
+      error "$raw_name.lib: timing type $type at $pin is not handled"
     }
   } elseif {[regexp {^(\w+)\((\w+)\) \{$} $line -> table]} {
     if {$arc ne "" && $table ni $table_names} {
-      error "$late_name.lib: table $table at $pin is not handled"
+      error "$raw_name.lib: table $table at $pin is not handled"
     }
   } elseif {[regexp {^index_(\d)\("([^"]*)"\);$} $line -> axis index]} {
     if {$arc ne ""} {
       if {$axis != 1} {
-        error "$late_name.lib: $table at $pin has a second index"
+        error "$raw_name.lib: $table at $pin has a second index"
       }
       set loads [string map {, " "} $index]
       set known [dict get $arcs $arc]
       if {$known ne "" && $known ne $loads} {
-        error "$late_name.lib: the tables of $pin from $related differ in load index"
+        error "$raw_name.lib: the tables of $pin from $related differ in load index"
       }
       dict set arcs $arc $loads
     }
@@ -79,20 +98,20 @@ foreach line $model_lines {
 }
 dict for {arc loads} $arcs {
   if {[llength $loads] == 0} {
-    error "$late_name.lib: no load index on the arc [join $arc { / }]"
+    error "$raw_name.lib: no load index on the arc [join $arc { / }]"
   }
   if {![dict exists $pin_caps [lindex $arc 0]]} {
-    error "$late_name.lib: no capacitance on [lindex $arc 0]"
+    error "$raw_name.lib: no capacitance on [lindex $arc 0]"
   }
 }
 if {[dict size $arcs] == 0} {
-  error "$late_name.lib: no delay arcs"
+  error "$raw_name.lib: no delay arcs"
 }
 
 # Every template must index the output load alone.
-foreach {match variable} [regexp -all -inline {variable_\d : (\w+);} $late] {
+foreach {match variable} [regexp -all -inline {variable_\d : (\w+);} $raw] {
   if {$variable ne "total_output_net_capacitance"} {
-    error "$late_name.lib: template axis $variable is not handled"
+    error "$raw_name.lib: template axis $variable is not handled"
   }
 }
 
@@ -115,7 +134,7 @@ if {abs([sta::unit_scale capacitance] / 1e-15 - 1) > 1e-6 || abs([sta::unit_scal
 
 read_db $out_dir/final.odb
 
-# The clock ports keep an ideal edge, as in the late model.
+# The clock ports keep an ideal edge, as in write_liberty.tcl.
 set channel [open $views_dir/verdin_ddc_$mode.sdc r]
 set constraints [read $channel]
 close $channel
@@ -125,7 +144,7 @@ if {[string first $drive_line $constraints] < 0} {
   error "verdin_ddc_$mode.sdc: the driving cell line has changed"
 }
 set constraints [string map [list $drive_line $data_drive] $constraints]
-set channel [open $work_dir/early_${mode}_$corner.sdc w]
+set channel [open $work_dir/tables_${side}_${mode}_$corner.sdc w]
 puts -nonewline $channel $constraints
 close $channel
 
@@ -133,18 +152,18 @@ close $channel
 # derates aside, so they are left out here as well.
 set held_commands {set_input_delay set_output_delay set_load set_clock_latency}
 foreach command $held_commands {
-  rename $command early_$command
+  rename $command held_$command
   proc $command {args} {}
 }
-source $work_dir/early_${mode}_$corner.sdc
+source $work_dir/tables_${side}_${mode}_$corner.sdc
 foreach command $held_commands {
   rename $command {}
-  rename early_$command $command
+  rename held_$command $command
 }
 unset_timing_derate
 
 # ---------------------------------------------------------------------------
-# Earliest arrivals at every load point
+# Latest or earliest arrivals at every load point
 # ---------------------------------------------------------------------------
 
 # Clocks by the port that carries them
@@ -167,29 +186,33 @@ dict for {arc loads} $arcs {
 }
 set input_clocks {}
 dict for {input outputs} $through_inputs {
-  set clock_name early_input_[dict size $input_clocks]
+  set clock_name model_input_[dict size $input_clocks]
   create_clock -name $clock_name -period 10000
   set_input_delay 0 -clock $clock_name [get_ports $input]
   dict set input_clocks $input $clock_name
 }
 
-# Earliest path at an output port for one clock name and edge
-proc earliest {port rf clock_name mark} {
+# Latest or earliest path at an output port for one clock name and edge
+proc extreme {port rf clock_name mark side} {
   set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  set paths [$vertex path_iterator $rf min]
+  set paths [$vertex path_iterator $rf $side]
   set best ""
   while {[$paths has_next]} {
     set path [$paths next]
     set tag [$path tag]
-    if {[regexp {^\S+ \S+ [v^]min unclocked } $tag]} {
+    if {[regexp "^\\S+ \\S+ \[v^\]$side unclocked " $tag]} {
       continue
     }
-    if {![regexp {^\S+ \S+ [v^]min (.+?) ([v^]) (?:clk_src|crpr_pin) } $tag -> clock edge]} {
+    if {![regexp "^\\S+ \\S+ \[v^\]$side (.+?) (\[v^\]) (?:clk_src|crpr_pin) " $tag -> clock edge]} {
       $paths finish
       error "path tag at [get_full_name $port] not understood: $tag"
     }
-    if {$clock eq $clock_name && $edge eq $mark && ($best eq "" || [$path arrival] < $best)} {
-      set best [$path arrival]
+    if {$clock ne $clock_name || $edge ne $mark} {
+      continue
+    }
+    set arrival [$path arrival]
+    if {$best eq "" || ($side eq "max" && $arrival > $best) || ($side eq "min" && $arrival < $best)} {
+      set best $arrival
     }
   }
   $paths finish
@@ -207,7 +230,7 @@ set figures {}
 foreach load $load_points {
   set_load $load [all_outputs]
   read_spef $views_dir/verdin_ddc_$corner.spef
-  find_timing_paths -to [all_outputs] -unconstrained -path_delay min -group_path_count 1
+  find_timing_paths -to [all_outputs] -unconstrained -path_delay $side -group_path_count 1
 
   # Clocked outputs, from the launching edge
   dict for {arc loads} $arcs {
@@ -224,12 +247,12 @@ foreach load $load_points {
     set edge_time [lindex [$clock waveform] [expr {$type eq "rising_edge" ? 0 : 1}]]
     set port [get_ports $pin]
     foreach rf {rise fall} {
-      set arrival [earliest $port $rf [get_name $clock] $mark]
+      set arrival [extreme $port $rf [get_name $clock] $mark $side]
       if {$arrival eq ""} {
-        error "no early $rf path at $pin from [get_name $clock] $mark at $load fF"
+        error "no $side $rf path at $pin from [get_name $clock] $mark at $load fF"
       }
       dict set figures $arc cell_$rf $load [picoseconds [expr {$arrival - $edge_time}]]
-      dict set figures $arc ${rf}_transition $load [get_property $port slew_min_$rf]
+      dict set figures $arc ${rf}_transition $load [get_property $port slew_${side}_$rf]
     }
   }
 
@@ -242,12 +265,12 @@ foreach load $load_points {
       }
       set port [get_ports $pin]
       foreach rf {rise fall} {
-        set arrival [earliest $port $rf [dict get $input_clocks $input] ^]
+        set arrival [extreme $port $rf [dict get $input_clocks $input] ^ $side]
         if {$arrival eq ""} {
-          error "no early $rf path from $input to $pin at $load fF"
+          error "no $side $rf path from $input to $pin at $load fF"
         }
         dict set figures $arc cell_$rf $load [picoseconds $arrival]
-        dict set figures $arc ${rf}_transition $load [get_property $port slew_min_$rf]
+        dict set figures $arc ${rf}_transition $load [get_property $port slew_${side}_$rf]
       }
     }
   }
@@ -257,8 +280,8 @@ foreach load $load_points {
 # Model
 # ---------------------------------------------------------------------------
 
-# The late model with each delay table replaced, line for line
-set early_lines {}
+# The model of write_timing_model with each delay table replaced, line for line
+set model_lines_out {}
 set pin ""
 set arc ""
 set table ""
@@ -290,31 +313,45 @@ foreach line $model_lines {
     set line "${indent}values(\"[join $values ,]\");"
     incr replaced
   }
-  lappend early_lines $line
+  lappend model_lines_out $line
 }
 if {$replaced != 4 * [dict size $arcs]} {
   error "$replaced tables replaced for [dict size $arcs] arcs"
 }
-set early_lines [lreplace $early_lines 0 0 "library ($early_name) \{"]
+set model_lines_out [lreplace $model_lines_out 0 0 "library ($model_name) \{"]
 
-set channel [open $views_dir/$early_name.lib.part w]
+set channel [open $views_dir/$model_name.lib.part w]
 puts $channel "/* ==========================================================================="
-puts $channel "   $early_name.lib   Early timing model of verdin_ddc"
+if {$side eq "max"} {
+  puts $channel "   $model_name.lib   Timing model of verdin_ddc"
+} else {
+  puts $channel "   $model_name.lib   Early timing model of verdin_ddc"
+}
 puts $channel "   ==========================================================================="
 puts $channel ""
-puts $channel "   Generated by scripts/views/write_early.tcl by make views; do not edit."
-puts $channel "   Mode $mode at $corner, for min analysis beside $late_name.lib, which"
-puts $channel "   serves max. The cell, pins and arcs are those of that model. Each"
-puts $channel "   clock-to-output and combinational table holds the earliest arrival and"
-puts $channel "   the slew at the port, timed flat on the final database with its"
-puts $channel "   extracted parasitics and each load point set on the port. A reader adds"
-puts $channel "   the pin capacitance to the load, so every index point is that load plus"
-puts $channel "   the pin capacitance. The clock ports are timed from an ideal edge and the"
-puts $channel "   data inputs through the constraints' driving cell, as in the late model."
-puts $channel "   The setup, hold and clock tree arcs are copied, and the hold arcs already"
-puts $channel "   come from the earliest data paths. Like the late model, the tables carry"
-puts $channel "   neither the 5% on-chip variation nor the register files' 10%. */"
+puts $channel "   Generated by scripts/views/write_liberty.tcl and scripts/views/write_tables.tcl"
+puts $channel "   by make views; do not edit."
+if {$side eq "max"} {
+  puts $channel "   Mode $mode at $corner ($voltage V, $temperature C), for max analysis beside"
+  puts $channel "   ${raw_name}_early.lib, which serves min. The pins, load indexes and setup,"
+  puts $channel "   hold and clock tree arcs come from write_timing_model on the final database"
+  puts $channel "   with its extracted parasitics and the mode's standalone constraints. Each"
+  puts $channel "   clock-to-output and combinational table holds the latest arrival and the"
+} else {
+  puts $channel "   Mode $mode at $corner ($voltage V, $temperature C), for min analysis beside"
+  puts $channel "   $raw_name.lib, which serves max. The pins, load indexes and setup, hold"
+  puts $channel "   and clock tree arcs are those of that model. Each clock-to-output and"
+  puts $channel "   combinational table holds the earliest arrival and the"
+}
+puts $channel "   slew at the port, timed flat on the final database with its extracted"
+puts $channel "   parasitics and each load point set on the port. A reader adds the pin"
+puts $channel "   capacitance to the load, so every index point is that load plus the pin"
+puts $channel "   capacitance. The clock ports are timed from an ideal edge and the data"
+puts $channel "   inputs through the constraints' driving cell. The register files have one"
+puts $channel "   typical view, which serves every corner. Setup arcs come from the latest"
+puts $channel "   data paths and hold arcs from the earliest. No table carries the 5% on-chip"
+puts $channel "   variation or the register files' 10%. */"
 puts $channel ""
-puts -nonewline $channel [join $early_lines \n]
+puts -nonewline $channel [join $model_lines_out \n]
 close $channel
-file rename -force $views_dir/$early_name.lib.part $views_dir/$early_name.lib
+file rename -force $views_dir/$model_name.lib.part $views_dir/$model_name.lib
