@@ -15,19 +15,23 @@
 # write_timing_model sets the derates, port delays and port loads aside, so
 # the model carries no OCV. Both sides are timed without derate, with the
 # data inputs at 0 ps from the timer's default clock and the outputs at the
-# load below. The flat side keeps the environment's BUFx4_ASAP7_75t_R on the
+# loads below. The flat side keeps the environment's BUFx4_ASAP7_75t_R on the
 # data inputs and an ideal edge on the clock ports, as the models are
 # written. Setup and hold in the model are scalars at those slews, so the
 # top needs no drive.
 
 # Setup and hold come out of the same search on both sides and must agree to
-# the Liberty's rounding. In the late model an output delay is read from a
-# table along a lumped load and added to the delay at the net's own
-# capacitance, while the flat side times the extracted port wire with the
-# load at its end. That costs up to about 4 ps at SS on the route-5 wires.
-# The early model's tables are flat arrivals at each load point, so there
-# the only error is the interpolation between points.
-set load            10.0
+# the Liberty's rounding (1 ps). Both models' delay tables are flat arrivals
+# at each load point, so an output delay differs from flat timing only by
+# the interpolation between points. The outputs are checked at two loads:
+# 10 fF, a short wire to a neighbour's input, and 60 fF, a long wire across
+# the chip; both lie between table points of every output. On route-7 the
+# interpolation erred by at most 0.3 ps at 10 fF and 2.1 ps at 60 fF, where
+# the points lie 46 fF apart. The 5 ps tolerance leaves room for a layout
+# whose output slews bend the delay curve more, and it is below the 6 to
+# 8 ps by which write_timing_model's own tables, read along a lumped port
+# load, were early on route-7's east outputs.
+set loads           {10.0 60.0}
 set check_tolerance 1.0
 set delay_tolerance 5.0
 set sessions        3
@@ -98,8 +102,8 @@ proc keep {figures_name key value side} {
 # Setup and hold as write_timing_model takes them: the data arrival less the
 # capture clock latency plus the library check, the latest over all
 # endpoints of each capture clock edge. Paths from an input straight to an
-# output give its combinational delay.
-proc input_figures {paths_per_endpoint} {
+# output give its combinational delay, at the output load given.
+proc input_figures {paths_per_endpoint load} {
   set figures {}
   foreach port [data_inputs] {
     set name [get_full_name $port]
@@ -110,7 +114,7 @@ proc input_figures {paths_per_endpoint} {
           set arrival [$end data_arrival_time]
           if {[$end is_output_delay]} {
             set output [get_full_name [$end pin]]
-            keep figures [list through_$side $output [edge_name [$end end_transition]] $name $rf] $arrival $side
+            keep figures [list through_$side $output [edge_name [$end end_transition]] $name $rf $load] $arrival $side
             continue
           }
           set latency [$end target_clk_delay]
@@ -123,7 +127,7 @@ proc input_figures {paths_per_endpoint} {
             set value [expr {$latency - $arrival + $margin}]
           }
           set edge [edge_name [[$end target_clk_edge] transition]]
-          keep figures [list $check $name $rf [get_name [$end target_clk]] $edge] $value max
+          keep figures [list $check $name $rf [get_name [$end target_clk]] $edge -] $value max
         }
       }
     }
@@ -131,10 +135,10 @@ proc input_figures {paths_per_endpoint} {
   return $figures
 }
 
-# Latest and earliest arrival at each output, by launching clock edge. Paths
-# from the inputs count as combinational delays above, and a model pin
-# without arcs starts an unclocked path.
-proc output_figures {} {
+# Latest and earliest arrival at each output, by launching clock edge, at
+# the output load given. Paths from the inputs count as combinational delays
+# above, and a model pin without arcs starts an unclocked path.
+proc output_figures {load} {
   find_timing_paths -to [all_outputs] -unconstrained -path_delay min_max -group_path_count 1
   set input_clock [get_name [sta::default_arrival_clock]]
   set figures {}
@@ -154,7 +158,7 @@ proc output_figures {} {
             error "path tag at $name not understood: $tag"
           }
           if {$clock ne $input_clock} {
-            keep figures [list $side $name $rf $clock [edge_name $mark]] [$path arrival] $side
+            keep figures [list $side $name $rf $clock [edge_name $mark] $load] [$path arrival] $side
           }
         }
         $paths finish
@@ -164,9 +168,21 @@ proc output_figures {} {
   return $figures
 }
 
-# Ports, clocks and figures of one side, written whole or not at all
-proc write_figures {file paths_per_endpoint} {
-  set figures [dict merge [output_figures] [input_figures $paths_per_endpoint]]
+# Ports, clocks and figures of one side at each output load, written whole
+# or not at all. load_outputs sets a load on the outputs. Setup and hold
+# keep the figures of the first load, as the output load does not reach
+# them.
+proc write_figures {file paths_per_endpoint loads} {
+  set figures {}
+  foreach load $loads {
+    load_outputs $load
+    set at_load [dict merge [output_figures $load] [input_figures $paths_per_endpoint $load]]
+    dict for {key value} $at_load {
+      if {[lindex $key end] ne "-" || ![dict exists $figures $key]} {
+        dict set figures $key $value
+      }
+    }
+  }
   set channel [open $file.part w]
   foreach port [get_ports *] {
     puts $channel "PORT [get_full_name $port] [get_property $port direction]"
@@ -211,8 +227,13 @@ if {$session eq "flat"} {
 
   # The load goes on before the wires are read, because a reduced port net
   # keeps the load that it was first timed with.
-  set_load $load [all_outputs]
-  read_spef [string map [list \{corner\} $design_corner] $::env(MODEL_CHECK_SPEF)]
+  set spef [string map [list \{corner\} $design_corner] $::env(MODEL_CHECK_SPEF)]
+  set_load [lindex $loads 0] [all_outputs]
+  read_spef $spef
+  proc load_outputs {load} {
+    set_load $load [all_outputs]
+    read_spef $::spef
+  }
 
   # Mode constraints without port delays, port loads or clock port drive. A
   # port delay with a reference pin cannot be taken back once set.
@@ -264,7 +285,7 @@ if {$session eq "flat"} {
 
   unset_timing_derate
   port_delays
-  write_figures $::env(MODEL_CHECK_OUT) 1
+  write_figures $::env(MODEL_CHECK_OUT) 1 $loads
   exit 0
 }
 
@@ -328,9 +349,11 @@ if {$session eq "model"} {
   # arc.
   set_propagated_clock [all_clocks]
 
-  set_load $load [all_outputs]
+  proc load_outputs {load} {
+    set_load $load [all_outputs]
+  }
   port_delays
-  write_figures $::env(MODEL_CHECK_OUT) 64
+  write_figures $::env(MODEL_CHECK_OUT) 64 $loads
   exit 0
 }
 
@@ -365,11 +388,11 @@ proc read_figures {file} {
       "" {
       }
       FIGURE {
-        if {[llength $line] != 7 || ![string is double -strict [lindex $line 6]]} {
+        if {[llength $line] != 8 || ![string is double -strict [lindex $line 7]]} {
           close $channel
           error "figure not understood in $file: $line"
         }
-        dict set result figures [lrange $line 1 5] [lindex $line 6]
+        dict set result figures [lrange $line 1 6] [lindex $line 7]
       }
       default {
         close $channel
@@ -474,8 +497,11 @@ foreach mode $modes {
       }
       set worst_by_port {}
       foreach key [lsort -unique [concat [dict keys [dict get $flat figures]] [dict keys [dict get $model figures]]]] {
-        lassign $key kind port rf clock edge
+        lassign $key kind port rf clock edge load
         set label "$kind $rf at $port, $clock $edge"
+        if {$load ne "-"} {
+          append label ", $load fF"
+        }
         if {![dict exists $flat figures $key]} {
           problem $combination "$label: in the model only ([dict get $model figures $key] ps)"
           continue
@@ -520,7 +546,7 @@ foreach mode $modes {
 
 # Ports beyond tolerance and failed runs ahead of the summary
 puts "Design $::env(MODEL_CHECK_DESIGN), models from $views, wires from $::env(MODEL_CHECK_SPEF)"
-puts "Tolerance $check_tolerance ps on setup and hold, $delay_tolerance ps on output delays, outputs loaded with $load fF"
+puts "Tolerance $check_tolerance ps on setup and hold, $delay_tolerance ps on output delays, outputs loaded with [join $loads { and }] fF"
 foreach line $port_lines {
   puts $line
 }
