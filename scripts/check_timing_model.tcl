@@ -28,9 +28,10 @@
 # the chip; both lie between table points of every output. On route-7 the
 # interpolation erred by at most 0.3 ps at 10 fF and 2.1 ps at 60 fF, where
 # the points lie 46 fF apart. The 5 ps tolerance leaves room for a layout
-# whose output slews bend the delay curve more, and it is below the 6 to
-# 8 ps by which write_timing_model's own tables, read along a lumped port
-# load, were early on route-7's east outputs.
+# whose output slews bend the delay curve more. It is well below the error
+# of write_timing_model's own late tables, which read the port's driver
+# along a lumped load: on route-7's east outputs they were early by up to
+# 8.3 ps at 10 fF and 48.5 ps at 60 fF (func at FF, out_q[5]).
 set loads           {10.0 60.0}
 set check_tolerance 1.0
 set delay_tolerance 5.0
