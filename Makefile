@@ -242,17 +242,20 @@ $(VIEWS_WORK)/sdc_check_%.txt: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK
 # the latest clock-to-output alone and reads it along a lumped port load, so
 # the late and the early model each get their delay tables timed flat again
 # per load point, for max and for min.
-$(VIEWS_WORK)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl scripts/corner_libs.tcl
+$(VIEWS_WORK)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl scripts/views/model_sdc.tcl \
+                               scripts/corner_libs.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/liberty_$*.log scripts/views/write_liberty.tcl
 
 .PRECIOUS: $(VIEWS_WORK)/verdin_ddc_%.lib
 
-$(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/corner_libs.tcl
+$(VIEWS_OUT)/verdin_ddc_%.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/views/model_sdc.tcl \
+                               scripts/corner_libs.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_SIDE=max \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/late_$*.log scripts/views/write_tables.tcl
 
-$(VIEWS_OUT)/verdin_ddc_%_early.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/corner_libs.tcl
+$(VIEWS_OUT)/verdin_ddc_%_early.lib: $(VIEWS_WORK)/verdin_ddc_%.lib scripts/views/write_tables.tcl scripts/views/model_sdc.tcl \
+                               scripts/corner_libs.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_SIDE=min \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/early_$*.log scripts/views/write_tables.tcl
 

@@ -35,21 +35,8 @@ foreach library [concat $corner_libs $macro_libs] {
 read_db $out_dir/final.odb
 read_spef $views_dir/verdin_ddc_$corner.spef
 
-# The model is written without the driving cell on the clock ports, because
-# write_timing_model adds its delay to every arc of the clock.
-set channel [open $views_dir/verdin_ddc_$mode.sdc r]
-set constraints [read $channel]
-close $channel
-set drive_line {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]}
-set data_drive {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]}
-if {[string first $drive_line $constraints] < 0} {
-  error "verdin_ddc_$mode.sdc: the driving cell line has changed"
-}
-set constraints [string map [list $drive_line $data_drive] $constraints]
-set channel [open $work_dir/liberty_${mode}_$corner.sdc w]
-puts -nonewline $channel $constraints
-close $channel
-
+source scripts/views/model_sdc.tcl
+write_model_sdc $views_dir $mode $work_dir/liberty_${mode}_$corner.sdc
 read_sdc $work_dir/liberty_${mode}_$corner.sdc
 read_spef $views_dir/verdin_ddc_$corner.spef
 

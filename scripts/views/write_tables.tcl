@@ -134,19 +134,8 @@ if {abs([sta::unit_scale capacitance] / 1e-15 - 1) > 1e-6 || abs([sta::unit_scal
 
 read_db $out_dir/final.odb
 
-# The clock ports keep an ideal edge, as in write_liberty.tcl.
-set channel [open $views_dir/verdin_ddc_$mode.sdc r]
-set constraints [read $channel]
-close $channel
-set drive_line {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]}
-set data_drive {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]}
-if {[string first $drive_line $constraints] < 0} {
-  error "verdin_ddc_$mode.sdc: the driving cell line has changed"
-}
-set constraints [string map [list $drive_line $data_drive] $constraints]
-set channel [open $work_dir/tables_${side}_${mode}_$corner.sdc w]
-puts -nonewline $channel $constraints
-close $channel
+source scripts/views/model_sdc.tcl
+write_model_sdc $views_dir $mode $work_dir/tables_${side}_${mode}_$corner.sdc
 
 # write_timing_model sets port delays, port loads, source latency and
 # derates aside, so they are left out here as well.
