@@ -11,7 +11,8 @@
 # with each load point set on the port. write_timing_model keeps the latest
 # arrival alone, and reads it with the load lumped on the port's net rather
 # than at the end of the extracted wire: on route-7's long east output wires
-# its tables were up to 8.25 ps earlier than flat timing.
+# its tables were earlier than flat timing by up to 8.3 ps at a 10 fF load
+# and 48.5 ps at 60 fF.
 
 source flow/settings.tcl
 set_thread_count $thread_count
