@@ -19,8 +19,9 @@ specified in Verdin-DDC Channelizer and Down-Converter (the block
 specification), and the ports and registers in Verdin-DDC Ports and
 Registers.
 
-Every measured figure in these notes comes from run route-7, whose final
-database passed the whole sign-off. The figure tables are written by
+Every measured figure in these notes comes from run route-8, whose final
+database passed the whole sign-off. Route-8 repeats the layout of route-7,
+and the tables written from the two builds are identical. The figure tables are written by
 ``scripts/integration_tables.tcl`` from a final database, the parasitics that
 its ECO stage extracted and the report of a sign-off run on the same
 database. The script refuses a sign-off report whose input database has
@@ -39,8 +40,15 @@ again on the hand-off database with:
 ``make views`` writes the views below into ``build/views`` from the final
 database, and the text views are also kept in ``views/``. The Liberty
 models carry no derate, so the chip applies its own OCV and the register
-files' 10% derate (section 7). ``make check-model`` times each model pair
-in a one-instance top against flat timing of the routed block.
+files' 10% derate (section 7). Both models of a mode and corner come from
+one ``write_timing_model`` run, which gives the pins, the setup, hold and
+clock tree arcs and the load index of each table. Its own clock-to-output
+tables keep the latest arrival alone and read the port's driver along a
+lumped load, so every clock-to-output and combinational table is timed
+again flat on the final database with each load point on the port: the
+latest arrival for the late model and the earliest for the early one.
+``make check-model`` times each model pair in a one-instance top against
+flat timing of the routed block, with 10 fF and 60 fF on the outputs.
 
 The standalone SDCs resolve each port budget's reference register to its
 clock arrival at SS on the final tree. At TT and FF the tree is faster, so
@@ -56,7 +64,7 @@ mean clock arrivals of section 3.2 at that corner.
    abstract           ``verdin_ddc.lef``                    outline, pins and obstructions
    timing model       ``verdin_ddc_<mode>_<corner>.lib``    func, shift and capture at SS, TT and FF,
                                                             latest delays, read with ``-max``
-   early model        ``..._<corner>_early.lib``            earliest clock-to-output of the same arcs,
+   early model        ``..._<corner>_early.lib``            earliest delays of the same arcs,
                                                             read with ``-min``
    constraints        ``verdin_ddc_<mode>.sdc``             one standalone SDC per mode
    layout             ``verdin_ddc.gds``                    register files as empty cells (section 7)
@@ -72,7 +80,7 @@ mean clock arrivals of section 3.2 at that corner.
 -----------
 
 The block is a rectangle with its long side west to east. The outline of
-route-7 is given below.
+route-8 is given below.
 
 .. table:: Outline
 
@@ -97,7 +105,7 @@ die's lower left corner, along y on the west and east edges and along x on
 the north and south edges. The bits of a bus are interleaved with their
 neighbours as the pin placer left them, so the order along an edge is taken
 from ``verdin_ddc.lef``. A bus whose bits lie more than 10 um apart is shown
-in two rows. The pins of route-7 are given below.
+in two rows. The pins of route-8 are given below.
 
 .. table:: Signal pins by edge
 
@@ -168,8 +176,8 @@ timed in an OpenSTA session of its own.
 
 SS is held to the specification's limits, 350 ps of insertion for
 ``adc_clk`` and ``dmd_clk`` in every mode and 80 ps of skew in each domain,
-and route-7 meets both. TT and FF carry no limit and are given for balancing
-the converter and demodulator trees. The insertion delay of route-7 is given
+and route-8 meets both. TT and FF carry no limit and are given for balancing
+the converter and demodulator trees. The insertion delay of route-8 is given
 below as the earliest and latest pin of each group.
 
 .. table:: Clock insertion delay, port to clock pin, min to max (ps)
@@ -206,7 +214,7 @@ figures by the difference in its delay and output slew.
 Every port budget counts from the mean clock arrival at the registers on the
 block's port paths, at each corner. A chip register that talks to a port of
 the block is balanced when its clock edge comes this long after the edge at
-the block's clock pin. The mean arrivals of the route-7 sign-off are given
+the block's clock pin. The mean arrivals of the route-8 sign-off are given
 below for the clocks that the budgets of each mode name.
 
 .. table:: Mean clock arrival at the port registers (ps)
@@ -282,7 +290,7 @@ their clocks. Inside the block each reaches its synchronizer within 800 ps.
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps over the M6
 straps. The M7 straps are the supply pins, so the chip lands its contacts on
 them from M8. A VSS strap and its VDD neighbour are 0.48 um apart. The supply
-pins of route-7 are given below.
+pins of route-8 are given below.
 
 .. table:: Supply pins
 
@@ -296,7 +304,7 @@ pins of route-7 are given below.
 5.2 Static IR drop
 ------------------
 
-The route-7 sign-off computed the static drop at SS and 0.63 V in func,
+The route-8 sign-off computed the static drop at SS and 0.63 V in func,
 with the power of the bench's workload run and with ideal supplies on the
 block's 20 straps of each rail. The power of that run is given below. The
 register files take most of it, and their figure rests on the kit's
@@ -386,7 +394,7 @@ The eight chains are stitched by location inside their clock domains. Every
 link runs from a flop's QN to the next flop's SI, so the data is inverted at
 each flop. Reset synchronizers, OCC control flops and synchronizer first
 stages are on no chain. The full order is in ``verdin_ddc.v``. The chains of
-route-7 are given below, each traced from its scan input to its scan output.
+route-8 are given below, each traced from its scan input to its scan output.
 
 .. table:: Scan chains
 
@@ -413,7 +421,7 @@ as empty cells under their master names, and the block's DRC and LVS took
 them as black boxes. The chip must bring a layout of both masters that
 matches their LEF and merge it into these cells before its own DRC and LVS.
 Timing through them uses the typical view with a 10% derate, so every margin
-that rests on them is an estimate. The placements of route-7 are given below.
+that rests on them is an estimate. The placements of route-8 are given below.
 
 .. table:: Register files
 
@@ -442,7 +450,7 @@ that rests on them is an estimate. The placements of route-7 are given below.
 8.1 Margins
 -----------
 
-The worst slack of the route-7 sign-off, with extracted parasitics and 5%
+The worst slack of the route-8 sign-off, with extracted parasitics and 5%
 OCV, is given below in ps.
 
 .. table:: Worst slack, extracted parasitics, 5% OCV (ps)
@@ -455,7 +463,7 @@ OCV, is given below in ps.
    capture  +10.3     +202.9    +272.7    +22.5    +15.1    +9.1
    =======  ========  ========  ========  =======  =======  =======
 
-In route-7, setup at SS has 10.3 ps on the NCO frequency-word path of
+In route-8, setup at SS has 10.3 ps on the NCO frequency-word path of
 ``dmd_clk``. Hold at FF has 10.0 ps at the history files' write data in
 func and 9.1 ps at the bus write data of coefficient file 2 in capture, and
 those figures rest on the register files' typical view. A chip top that
@@ -467,7 +475,7 @@ of the chip.
 8.2 Open items
 --------------
 
-The items below were open when route-7 was signed off.
+The items below were open when route-8 was signed off.
 
 * The farthest history files cannot reach the planned 40 ps clock lead over
   the median adc flop. They arrive up to 14 ps after it, inside the skew
@@ -475,10 +483,6 @@ The items below were open when route-7 was signed off.
   median hclk flop.
 * The clock slew at ``u_regs.coef_wen[0]`` is 57.2 ps at TT against 60 ps,
   and the dmd_clk insertion delay 338.9 ps against 350 ps.
-* The late Liberty models give the east outputs' latest clock-to-output up
-  to 8.3 ps earlier than flat timing at FF (6.1 ps at SS), because the
-  model lumps the port wire's load. A chip that reads them for setup at its
-  receivers should allow that much, or time those ports flat.
 * The standalone SDCs hold their budgets' clock offsets at SS (section 1.1).
 * Booth recoding and carry-save rows are written out separately in five RTL
   files, where a shared recoder would serve all of them. It is an RTL change

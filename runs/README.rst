@@ -54,7 +54,11 @@ Each run that decided something has a record here. Figures are at SS
                        their pins: SIGNOFF PASS and release PASS, setup
                        +10.3 ps, hold +9.1 ps, die 28,414 um2; timing model
                        check fails by 8.3 ps at the east outputs
-                       (``final.png``)
+   route-8   e0bca6d   release build by ``make signoff`` alone in a fresh
+                       clone with an empty HOME: route-7's layout again
+                       (GDS equal object for object), SIGNOFF PASS and
+                       release PASS, timing model check passes with flat
+                       tables (``final.png``)
    ========  ========  ======================================================
 
 The table below gives the main figures of the runs that reached a routed
@@ -72,4 +76,5 @@ TNS was 0 ps in each, area is cells and macros).
    route-5   sign-off     +8.1       +6.3        0         0           13,640
    route-6   second ECO   +12.0      +10.0       0         0           13,654
    route-7   sign-off     +10.3      +9.1        0         0           13,642
+   route-8   sign-off     +10.3      +9.1        0         0           13,642
    ========  ===========  =========  ==========  ========  ==========  =============

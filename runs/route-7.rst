@@ -226,3 +226,7 @@ longer than route-5's, whose views passed with -3.6 ps. Setup, hold and the
 early models agree within tolerance. The miss stands in ``tb/pending``; the
 fix is to time the late tables flat per load point, as ``write_early.tcl``
 does for the early ones.
+
+The late models now have their tables timed flat per load point as well
+(``scripts/views/write_tables.tcl``), and the check, extended to 10 and
+60 fF, passes on this layout; route-8 (``runs/route-8.rst``) records it.
