@@ -60,6 +60,12 @@ written from route-7's database, and the netlists are byte-identical to
 route-7's. The timing models are the first built in a release with their
 delay tables timed flat per load point (``scripts/views/write_tables.tcl``).
 
+After the checks, the clone was brought to commit a178936, whose model
+writers share one procedure for their constraints, and ``make -j3 views``
+wrote the 27 model files again in the same build in 14 minutes. The 18
+models are byte-identical to those of e0bca6d, and all 22 text views still
+equal the committed ones.
+
 Whole sign-off
 ==============
 
