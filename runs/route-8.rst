@@ -64,7 +64,10 @@ After the checks, the clone was brought to commit a178936, whose model
 writers share one procedure for their constraints, and ``make -j3 views``
 wrote the 27 model files again in the same build in 14 minutes. The 18
 models are byte-identical to those of e0bca6d, and all 22 text views still
-equal the committed ones.
+equal the committed ones. The release run was then repeated there at
+commit a178936 (``--release -j 3 --out build/release_signoff_final``, 55
+minutes) and ended ``SIGNOFF PASS verdin_ddc: 30 passed; not applicable:
+lock, frozen, antenna, levels``.
 
 Whole sign-off
 ==============

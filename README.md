@@ -35,7 +35,8 @@ folder and an empty HOME, ended
 (`signoff run signoff/verdin_ddc.toml --release -j 3 --out build/release_signoff`)
 ended `SIGNOFF PASS verdin_ddc: 30 passed; not applicable: lock, frozen, antenna, levels`.
 The own checks passed 7 of 7, and the timing model check passed in all
-nine modes and corners.
+nine modes and corners. The release run, repeated on the same build at
+commit a178936, ended SIGNOFF PASS again with 30 passed.
 
 The figures below come from the runs recorded in `runs/`, each named with
 its commit. RTL, bench, coverage and mutant figures are from commit a8d14a6
