@@ -30,8 +30,9 @@ files hold the same parasitics. The table was written by
 ``scripts/release_notes.py``.
 
 The commits after e0bca6d change the view scripts only in how the two
-model writers share their constraints; the 18 models that they wrote
-again from route-7's database are byte-identical to these.
+model writers share their constraints. The 18 models that they wrote
+again, from route-7's database and from route-8's own build, are
+byte-identical to these.
 
 Views built by ``make views`` at commit e0bca6d.
 

@@ -179,7 +179,7 @@ route-8 it took 94 minutes to the GDS at the default `THREADS=8`, 55
 minutes for the views, which it writes one at a time, and about 90 minutes
 for the checks, with at most 15.2 GB in one process and 7.9 GB in
 `build/`. Running `make -j3 views` after the flow and before `make signoff`
-writes the views three at a time (about 20 minutes in route-7). It runs outside CI. The results are in:
+writes the views three at a time (about 20 minutes in route-7). `make signoff` runs outside CI. The results are in:
 
 | Folder or file | Contents |
 |---|---|
