@@ -180,10 +180,11 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_ROUTE   := VIEWS_OUT=$(VIEWS_OUT) THREADS=$(VIEWS_THREADS) $(ROUTE)
 
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(corner).spef)
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/verdin_ddc_$(mode).sdc)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner).sdc))
 VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner).lib \
                    $(VIEWS_OUT)/verdin_ddc_$(mode)_$(corner)_early.lib))
-VIEWS_CHECKS  := $(VIEWS_WORK)/lef_check.txt $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/sdc_check_$(mode).txt)
+VIEWS_CHECKS  := $(VIEWS_WORK)/lef_check.txt \
+                 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/sdc_check_$(mode)_$(corner).txt))
 
 .PHONY: views check-model
 
@@ -216,18 +217,24 @@ $(VIEWS_OUT)/verdin_ddc.v $(VIEWS_OUT)/verdin_ddc_physical.v &: $(VIEWS_WORK)/da
 $(VIEWS_SPEF) &: $(VIEWS_WORK)/database.hash scripts/views/extract.tcl
 	$(VIEWS_ROUTE) -log $(VIEWS_WORK)/extract.log scripts/views/extract.tcl
 
-$(VIEWS_OUT)/verdin_ddc_%.sdc: $(VIEWS_OUT)/verdin_ddc_SS.spef scripts/views/write_sdc.tcl \
-                               constraints/%.sdc constraints/environment.sdc constraints/crossings.sdc
-	VIEWS_MODE=$* $(VIEWS_ROUTE) -log $(VIEWS_WORK)/sdc_$*.log scripts/views/write_sdc.tcl
+# Each standalone SDC holds the clock arrivals of one corner, so every mode
+# gets a file per corner. The rule of each mode takes the corner as its stem.
+define standalone_sdc
+$(VIEWS_OUT)/verdin_ddc_$(1)_%.sdc: $(VIEWS_OUT)/verdin_ddc_%.spef scripts/views/write_sdc.tcl scripts/corner_libs.tcl \
+                                    constraints/$(1).sdc constraints/environment.sdc constraints/crossings.sdc
+	VIEWS_MODE=$(1) VIEWS_CORNER=$$* $$(VIEWS_ROUTE) -log $$(VIEWS_WORK)/sdc_$(1)_$$*.log scripts/views/write_sdc.tcl
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call standalone_sdc,$(mode))))
 
-# Each mode is timed once with its own constraints and once with the
-# standalone file, and every slack and port arrival must agree.
-$(VIEWS_WORK)/figures_%_original.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl
-	FIGURES_SDC=constraints/$*.sdc FIGURES_OUT=$@ \
+# Each mode is timed at each corner once with its own constraints and once
+# with the standalone file of that corner, and every slack and port arrival
+# must agree.
+$(VIEWS_WORK)/figures_%_original.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl scripts/corner_libs.tcl
+	VIEWS_CORNER=$(word 2,$(subst _, ,$*)) FIGURES_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc FIGURES_OUT=$@ \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/figures_$*_original.log scripts/views/sdc_figures.tcl
 
-$(VIEWS_WORK)/figures_%_standalone.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl
-	FIGURES_SDC=$< FIGURES_OUT=$@ \
+$(VIEWS_WORK)/figures_%_standalone.txt: $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/sdc_figures.tcl scripts/corner_libs.tcl
+	VIEWS_CORNER=$(word 2,$(subst _, ,$*)) FIGURES_SDC=$< FIGURES_OUT=$@ \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/figures_$*_standalone.log scripts/views/sdc_figures.tcl
 
 .PRECIOUS: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK)/figures_%_standalone.txt
@@ -242,8 +249,8 @@ $(VIEWS_WORK)/sdc_check_%.txt: $(VIEWS_WORK)/figures_%_original.txt $(VIEWS_WORK
 # the latest clock-to-output alone and reads it along a lumped port load, so
 # the late and the early model each get their delay tables timed flat again
 # per load point, for max and for min.
-$(VIEWS_WORK)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_SDC) scripts/views/write_liberty.tcl scripts/views/model_sdc.tcl \
-                               scripts/corner_libs.tcl
+$(VIEWS_WORK)/verdin_ddc_%.lib: $(VIEWS_SPEF) $(VIEWS_OUT)/verdin_ddc_%.sdc scripts/views/write_liberty.tcl \
+                               scripts/views/model_sdc.tcl scripts/corner_libs.tcl
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(VIEWS_ROUTE) -log $(VIEWS_WORK)/liberty_$*.log scripts/views/write_liberty.tcl
 

@@ -50,12 +50,6 @@ latest arrival for the late model and the earliest for the early one.
 ``make check-model`` times each model pair in a one-instance top against
 flat timing of the routed block, with 10 fF and 60 fF on the outputs.
 
-The standalone SDCs resolve each port budget's reference register to its
-clock arrival at SS on the final tree. At TT and FF the tree is faster, so
-there these files make the output hold checks pessimistic and the input
-hold checks optimistic. For hold at FF, the port budgets count from the
-mean clock arrivals of section 3.2 at that corner.
-
 .. table:: Hand-off views
 
    =================  ====================================  =============================================
@@ -66,12 +60,38 @@ mean clock arrivals of section 3.2 at that corner.
                                                             latest delays, read with ``-max``
    early model        ``..._<corner>_early.lib``            earliest delays of the same arcs,
                                                             read with ``-min``
-   constraints        ``verdin_ddc_<mode>.sdc``             one standalone SDC per mode
+   constraints        ``verdin_ddc_<mode>_<corner>.sdc``    one standalone SDC per mode and corner
    layout             ``verdin_ddc.gds``                    register files as empty cells (section 7)
    netlist            ``verdin_ddc.v``                      logical netlist
    physical netlist   ``verdin_ddc_physical.v``             netlist for physical verification
    parasitics         ``verdin_ddc_<corner>.spef``          one extraction per corner
    =================  ====================================  =============================================
+
+Each standalone SDC serves one mode at one corner. It resolves every port
+budget's reference register to its clock arrival on the final tree, timed
+with the extracted parasitics and cell libraries of that corner, so there
+its budgets count from the same reference edge as the mode constraints
+(section 3.2). ``make views`` times each mode at each corner once with the
+mode constraints and once with the standalone file of the corner, and fails
+when an endpoint slack or input arrival differs by more than 0.001 ps or one
+part in a million. A file must not be used at another corner, because the
+tree is faster at TT and FF than at SS. Timed at FF on route-8, the func
+file of SS gives 381 endpoints behind the inputs up to 84.5 ps more hold
+slack than the mode constraints, and the east and north outputs up to
+125.2 ps more setup slack. The files of each corner are given below.
+
+.. table:: Standalone constraints by corner
+
+   ======  =============  ================================  ==================================
+   Corner  Conditions     Constraints                       Timing models
+   ======  =============  ================================  ==================================
+   SS      0.63 V, 100 C  ``verdin_ddc_<mode>_SS.sdc``      ``verdin_ddc_<mode>_SS.lib``,
+                                                            ``verdin_ddc_<mode>_SS_early.lib``
+   TT      0.70 V, 25 C   ``verdin_ddc_<mode>_TT.sdc``      ``verdin_ddc_<mode>_TT.lib``,
+                                                            ``verdin_ddc_<mode>_TT_early.lib``
+   FF      0.77 V, 0 C    ``verdin_ddc_<mode>_FF.sdc``      ``verdin_ddc_<mode>_FF.lib``,
+                                                            ``verdin_ddc_<mode>_FF_early.lib``
+   ======  =============  ================================  ==================================
 
 2 Outline and Pins
 ==================
@@ -234,10 +254,10 @@ below for the clocks that the budgets of each mode name.
 4 Port Budgets
 ==============
 
-The budgets are the ones that the mode constraints set and that
-``verdin_ddc_<mode>.sdc`` carries. An input delay is the time after the
-reference edge by which data is stable at the pin (max) and before which it
-must not change (min). An output delay is the time that the chip needs after
+The budgets are the ones that the mode constraints set and that every
+``verdin_ddc_<mode>_<corner>.sdc`` carries. An input delay is the time after
+the reference edge by which data is stable at the pin (max) and before which
+it must not change (min). An output delay is the time that the chip needs after
 the pin, setup included (max), and its hold requirement (min). The budgets
 are given below in ps.
 
@@ -483,7 +503,6 @@ The items below were open when route-8 was signed off.
   median hclk flop.
 * The clock slew at ``u_regs.coef_wen[0]`` is 57.2 ps at TT against 60 ps,
   and the dmd_clk insertion delay 338.9 ps against 350 ps.
-* The standalone SDCs hold their budgets' clock offsets at SS (section 1.1).
 * Booth recoding and carry-save rows are written out separately in five RTL
   files, where a shared recoder would serve all of them. It is an RTL change
   after freeze and was not made. It has no effect at the boundary.

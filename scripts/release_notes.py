@@ -23,7 +23,8 @@ def view_files(folder):
     for corner in CORNERS:
         files.append(("parasitics", "verdin_ddc_%s.spef" % corner))
     for mode in MODES:
-        files.append(("constraints", "verdin_ddc_%s.sdc" % mode))
+        for corner in CORNERS:
+            files.append(("constraints", "verdin_ddc_%s_%s.sdc" % (mode, corner)))
     for mode in MODES:
         for corner in CORNERS:
             files.append(("timing model", "verdin_ddc_%s_%s.lib" % (mode, corner)))

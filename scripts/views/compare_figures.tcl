@@ -38,6 +38,7 @@ set standalone [read_figures $standalone_file]
 set compared 0
 set worst 0.0
 set differences {}
+set optimistic {setup {} hold {}}
 foreach key [lsort -unique [concat [dict keys $original] [dict keys $standalone]]] {
   incr compared
   if {![dict exists $original $key] || ![dict exists $standalone $key]} {
@@ -55,6 +56,17 @@ foreach key [lsort -unique [concat [dict keys $original] [dict keys $standalone]
     set worst [expr {max($worst, $difference)}]
     if {$difference > max($tolerance, $relative * abs($before))} {
       lappend differences "$key $before $after"
+
+      # An endpoint slack that the standalone file makes larger is optimistic
+      lassign $key kind name property
+      if {$kind eq "endpoint" && $after > $before} {
+        set check [expr {[string match slack_max_* $property] ? "setup" : "hold"}]
+        set excess [expr {$after - $before}]
+        if {[dict exists $optimistic $check $name]} {
+          set excess [expr {max($excess, [dict get $optimistic $check $name])}]
+        }
+        dict set optimistic $check $name $excess
+      }
     }
   } elseif {$before ne $after} {
     lappend differences "$key $before $after"
@@ -81,10 +93,24 @@ dict for {key value} $original {
   }
 }
 puts $report ""
+set endpoints {}
+foreach key [dict keys $original] {
+  if {[lindex $key 0] eq "endpoint"} {
+    dict set endpoints [lindex $key 1] 1
+  }
+}
+puts $report "Endpoints:          [dict size $endpoints]"
 puts $report "Items compared:     $compared"
 puts $report "Largest difference: [format %.4f $worst] ps"
 puts $report "Tolerance:          $tolerance ps or $relative of the figure"
 puts $report "Over tolerance:     [llength $differences]"
+dict for {check ends} $optimistic {
+  set largest 0.0
+  foreach excess [dict values $ends] {
+    set largest [expr {max($largest, $excess)}]
+  }
+  puts $report [format "%-19s %d endpoints, by up to %.4f ps" "Optimistic $check:" [dict size $ends] $largest]
+}
 foreach difference [lrange $differences 0 19] {
   puts $report "  $difference"
 }

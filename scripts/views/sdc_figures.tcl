@@ -3,28 +3,31 @@
 # ===========================================================================
 
 source flow/settings.tcl
+source scripts/corner_libs.tcl
 set_thread_count $thread_count
 suppress_message STA 1212
 
+set corner       $::env(VIEWS_CORNER)
 set views_dir    $::env(VIEWS_OUT)
 set constraints  $::env(FIGURES_SDC)
 set figures_file $::env(FIGURES_OUT)
+set spef_file    $views_dir/verdin_ddc_$corner.spef
 
 # ---------------------------------------------------------------------------
-# Design at SS
+# Design at the corner
 # ---------------------------------------------------------------------------
 
-foreach library [concat $slow_libs $macro_libs] {
+foreach library [concat [corner_libs $corner] $macro_libs] {
   read_liberty $library
 }
 read_db $out_dir/final.odb
-read_spef $views_dir/verdin_ddc_SS.spef
+read_spef $spef_file
 
 # The mode files propagate the clocks only once this is set. A standalone
 # file never reads it.
 set ::clock_tree_built 1
 read_sdc $constraints
-read_spef $views_dir/verdin_ddc_SS.spef
+read_spef $spef_file
 
 # ---------------------------------------------------------------------------
 # Figures

@@ -36,7 +36,7 @@ read_db $out_dir/final.odb
 read_spef $views_dir/verdin_ddc_$corner.spef
 
 source scripts/views/model_sdc.tcl
-write_model_sdc $views_dir $mode $work_dir/liberty_${mode}_$corner.sdc
+write_model_sdc $views_dir $mode $corner $work_dir/liberty_${mode}_$corner.sdc
 read_sdc $work_dir/liberty_${mode}_$corner.sdc
 read_spef $views_dir/verdin_ddc_$corner.spef
 

@@ -136,7 +136,7 @@ if {abs([sta::unit_scale capacitance] / 1e-15 - 1) > 1e-6 || abs([sta::unit_scal
 read_db $out_dir/final.odb
 
 source scripts/views/model_sdc.tcl
-write_model_sdc $views_dir $mode $work_dir/tables_${side}_${mode}_$corner.sdc
+write_model_sdc $views_dir $mode $corner $work_dir/tables_${side}_${mode}_$corner.sdc
 
 # write_timing_model sets port delays, port loads, source latency and
 # derates aside, so they are left out here as well.

@@ -86,7 +86,7 @@ sizes and SHA-256 checksums in `doc/release_notes.rst`:
 | layout | `build/views/verdin_ddc.gds`, register files as empty cells named as in their LEF |
 | abstract | `views/verdin_ddc.lef`: outline, pins, M7 supply straps, obstructions to M7 |
 | timing models | `views/verdin_ddc_<mode>_<corner>.lib` (latest delays, `read_liberty -max`) and `views/verdin_ddc_<mode>_<corner>_early.lib` (earliest delays, `-min`), func, shift and capture at SS, TT and FF |
-| constraints | `views/verdin_ddc_<mode>.sdc`, one standalone SDC per mode, budgets resolved at SS |
+| constraints | `views/verdin_ddc_<mode>_<corner>.sdc`, one standalone SDC per mode and corner, budgets resolved at that corner |
 | netlists | `build/views/verdin_ddc.v`, and `verdin_ddc_physical.v` with taps and fillers |
 | parasitics | `build/views/verdin_ddc_<corner>.spef` for SS, TT and FF (one extraction) |
 | OCC record | `runs/route-8.rst` (route-8 netlist), and `runs/occ-1.rst` (route-5 netlist) |
@@ -118,7 +118,7 @@ setup and hold).
 - The clock slew at `u_regs.coef_wen[0]` is 57.2 ps at TT against 60 ps. The ECO hangs the coefficient write-enable flops on their files' branches, whose last repeater now also drives the file's 25 fF clock pin. The fix belongs in the tree stage (hclk clustering by place), which would rerun the design from the tree.
 - The dmd_clk insertion delay is 338.9 ps against 350 ps, 11 ps of room.
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
-- The standalone SDCs of the views hold their budgets' clock offsets at SS; at TT and FF they make output hold pessimistic and input hold optimistic (`doc/integration.rst`, section 1.1). The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.1 ps of error seen at 60 fF.
+- The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.1 ps of error seen at 60 fF.
 - Three mutants of the sign-off's draw survive (a bit of the slice-buffer pair compare in `lane_sched.v`, `br_valid` set during reset in `adc_front.v`, and the COEF_SET pending set loaded on the wrong condition in `regs_adc.v`). None changed a port in the bench's runs; `tb/README.rst` gives the reasoning. No test yet tells them apart.
 - The three SPEF views are one extraction, because the platform has one extraction corner.
 - Hold inside the block is +9.1 ps at FF (capture, `hwdata[5]` to coefficient file 2) and setup +10.3 ps at SS (the NCO frequency-word path from `slot_ctx[2]`, which loses about 75 ps to the early clock of the context-gated registers; the useful-skew plan in `runs/route-7.rst` was not applied). A chip top that times the block flat should allow for a few ps more hold inside it.
