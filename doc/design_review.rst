@@ -14,8 +14,10 @@ with a case that fails under the plan as first written. Rows DR-13 to DR-17
 come from a second reading of the plan, rows DR-18 to DR-22 from writing the
 specification, the reference model and the units, and rows DR-23 and DR-24
 from reading the register transfer and slice buffer RTL against stopped
-clocks. Rows DR-25 to DR-28 come from reviewing the signed-off route-5
-layout and its build. Unit benches showed both failing before they were fixed. The table
+clocks; unit benches showed both failing before they were fixed. Rows DR-25
+to DR-28 come from reviewing the signed-off route-5 layout and its build,
+rows DR-29 to DR-31 from reviewing release 1.0 (route-8), and the rows after
+them from a review of the clock plan of release 1.1. The table
 gives each finding with its severity, the fix that the specification now
 carries, and the test or run that covers it.
 
@@ -116,6 +118,49 @@ carries, and the test or run that covers it.
    DR-28  medium    The mode SDCs source the sign-off command's helper   Standalone SDC per mode in the hand-off views, with  rebuilt views in the sign-off, SDC equivalence
                     by an absolute path of the build machine, so they    every clock offset resolved to a number of the       run of make views
                     could not go to chip integration as they stood.      final tree.
+   DR-29  medium    The tree stage left part of the clock plan to the    Every clock sink is put on its branch in the tree    tree stage reports and clock report of run
+                    ECO stages (sinks moved, leaves split, write enable  stage: write enable flops on leaves of their files'  route-9; ECO logs with no clock edit
+                    flops hung on file branches after routing), and the  branches, register trees padded for the files'
+                    clock slew of ``u_regs.coef_wen[0]`` was 57.2 ps at  lead, port buffers and arming branches before the
+                    TT against 60 (route-8).                             repair (specification section 9.1).
+   DR-30  medium    Setup +10.3 ps at SS and hold +9.1 ps at FF left     Repair margins of 22 ps of setup and 17 ps of hold   sign-off of run route-9
+                    about 3 ps of hold to a chip top that times the      from the correlation of route-4, route-5 and
+                    block flat, where hold inside a block reads 4 to 6   route-7 (specification section 10.1).
+                    ps worse.
+   DR-31  medium    The standalone SDCs held the SS clock offsets, so    One standalone SDC per mode and corner, each         SDC equivalence of make views at every corner;
+                    at FF their input hold checks were optimistic (func  compared with its mode SDC at its own corner.        the SS file compared at FF fails
+                    at FF on route-8: 381 endpoints, up to 84.5 ps).
+   DR-32  medium    Hold repair at the tree stage spent the setup        Every hold repair keeps the setup margin, at the     tree and global route slack of run route-9
+                    margin: setup was +22.0 ps after its repair and      tree, global route and both ECO stages.
+                    -0.5 ps at SS after 448 hold buffers
+                    (``hist_data[61]`` to ``product_sum[11]``, through
+                    an HB4xp67).
+   DR-33  medium    Eleven pads at the hclk root for the full file lead  The hclk tree is padded only until the coefficient   hold at FF in capture in the sign-off of run
+                    made capture's hold at FF from ``hresetn`` to        files lag its bank by 40 ps, and their write paths   route-9
+                    ``u_dmd_transfer.request`` 8.0 ps against 15.7 ps    take hold buffers (section 9.1).
+                    in func, through OCV on the pads, which the flow
+                    does not time.
+   DR-34  low       The NCO skew step assumed 12 ps a buffer and         Each buffer's shift is measured, the total never     useful skew report of the tree stage and clock
+                    measured 18 ps, so the gated branches ended at       exceeds the wanted shift, and the branch stays       report of run route-9
+                    306.4 ps, past the latest other dmd flop (299.6 ps)  within 55 ps of the earliest dmd_clk sink.
+                    and past the file floor set before the step.
+   DR-35  low       The 40 ps file lead cannot be met everywhere         The lead is 40 ps as the 55 ps floor allows, pads    register file leads in the clock report of run
+                    (``u_hist5`` 13.8 ps, and the dmd floor allows at    stop within half a pad of the goal, and the clock    route-9
+                    most 29.9 ps), and a pad could overshoot its goal    report gives every file's lead on the routed
+                    by a whole pad (``u_coef2`` wclk 18.9 ps).           design.
+   DR-36  low       The dmd flops sit 413.5 ps from the scan_clk pin in  Section 9.1 states that the limits of section 10     clock report, shift rows
+                    shift, while section 10 gave the 350 ps insertion    are judged in func and capture, and that shift's
+                    limit for all modes.                                 skew is judged and its insertion reported.
+   DR-37  low       The tree stage repaired against port budget          The constraints are read again after the whole       tree and global route hold of run route-9
+                    references picked before the file branches and       clock plan, ahead of the repair.
+                    pads: read again, scan_clk hold at FF was 4.3 ps
+                    (``adc_data[5]`` to ``sample_word[25]``) where the
+                    repair reported 17.0 ps.
+   DR-38  low       Section 10.1 cited a second ECO in route-4 and       Section 10.1 restated from the run records, with     specification section 10.1
+                    route-5, which had none, gave 5 to 12 ps of hold     +20 ps and +15 ps as the flow's aim.
+                    lost at detailed route where the records show 11.4
+                    to 12.5 ps, and called +20 ps and +15 ps sign-off
+                    limits, which the lock does not hold.
    =====  ========  ===================================================  ===================================================  ==============================================
 
 One finding of the first review was rejected as stated. It proposed a

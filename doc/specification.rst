@@ -620,23 +620,76 @@ per rail with 1.2 mW in every 32x46 file and 2.5 mW in every 128x64 file.
 ---------------
 
 Each domain's tree starts at its OCC root (the OR2 output) or at the hclk
-mux. It is built from SLVT buffers and estimated on M5 wiring, and clock
-gates are placed at the centre of their registers before it is built. The
-OCC control flops drive only their gate's enable, so they are taken off the
-clock pin before the tree is built and put back on the gate's own clock net
-after it. Otherwise they would be balanced against the whole tree below the
-gate.
+mux, and the whole clock plan is built in the tree stage. The ECO stages
+after routing repair data paths only: they move no clock sink and split no
+clock net.
+
+Each clock pin drives one BUFx16f at the pin, and from it the OCC's
+functional gate and control flops. The functional gate and the root OR2 are
+SLVT cells of high drive (ICGx4 and OR2x6), since the LVT ICGx2 and OR2x2
+that synthesis gives took 96 ps of the dmd_clk insertion at 51 to 61 ps of
+slew. Every other clock gate, the lane's and the OCCs' scan gates, is an
+SLVT ICGx2 cell, and the lane's gates are placed at the centre of their
+registers. The trees are built from SLVT buffers and estimated on M5
+wiring. The OCC control flops drive only their gate's enable, so they are
+taken off the clock pin before the tree is built and put back on the gate's
+own clock net after it. Otherwise they would be balanced against the whole
+tree below the gate.
 
 The register-file clock pins are also taken off before the tree. A 25 fF
 clock pin on a tree net slows every leaf below it, so each root instead gets
 a macro branch: one buffer on the root net and, from it, a chain of
-repeaters every 50 um to each file's clock pin. Unbuffered, 100 um of M5
-adds over 100 ps, while a 50 um stage adds about 8 ps of wire to the
-repeater's own delay. Pad buffers at the root bring each file's pins 40 ps ahead
-of the median flop of the domain where the chain allows it. The farthest
-files cannot reach that lead, and their latest pin sets a floor 70 ps below
-it, under which no file's pins are left, so that the domain stays within its
-80 ps skew.
+repeaters every 50 um to each file's clock pin, the last one at the pins.
+Unbuffered, 100 um of M5 adds over 100 ps, while a 50 um stage adds about
+8 ps of wire to the repeater's own delay. Each coefficient file's write
+enable flop is placed near its file. It comes off the hclk tree with the file
+and hangs on a leaf buffer beside the file's last repeater, so that it is
+clocked at the depth of the file's write clock. The bus and bank flops stay
+together on the hclk tree.
+
+The register files of adc_clk and dmd_clk should lead the median flop of
+their domain by 40 ps, which keeps the hold margin of the write and read
+address paths and gives the read data paths time for setup. Where the
+latest file of such a root cannot lead by that much, the register tree
+below the root is delayed by pad buffers at the root, as long as its latest
+flop stays under the tree-stage cap of the clock (295 ps for adc_clk,
+315 ps for dmd_clk). Pad buffers ahead of each branch then bring the
+earlier files to within half a pad of the lead. No file's pins are left
+more than 55 ps below the latest flop or pin of the domain, so a file whose
+chain is long or whose root is capped leads by less. The coefficient files
+may lag the hclk bank by up to 40 ps, and the hclk tree is padded only that
+far. Their write paths have over 1.4 ns of setup slack and take hold
+buffers, while padding the hclk tree for the full lead made capture's hold
+at the north ports 8 ps worse than func's through OCV on the pads. The
+clock report gives the lead of every file pin on the routed design.
+
+A sink more than 100 um from its leaf driver moves to the nearest leaf
+buffer of the same clock, and a leaf whose sinks span more than 90 um is
+split by area with a buffer for each group.
+
+The scheduler's slot registers launch into each context's ``freq_active``
+registers, which are clocked through the context's control gate. Each
+control gate's output is delayed by buffers by at most half the difference
+between the worst setup slack out of and into its registers, and never
+later than 55 ps after the earliest dmd_clk sink. The worst paths on both sides, before and after, are
+reported by the tree stage.
+
+.. table:: Clock plan targets, judged at SS in every mode
+
+   ===============================================  ===========
+   Item                                             Target
+   ===============================================  ===========
+   clock slew at register and file clock pins, TT   45 ps
+   insertion delay, adc_clk                         300 ps
+   insertion delay, dmd_clk                         320 ps
+   skew per domain                                  60 ps
+   lead of each adc_clk and dmd_clk register file   40 ps, as the
+   over the median flop                             floor allows
+   ===============================================  ===========
+
+The limits of section 10 are judged at SS in func and capture. In shift
+the trees are clocked from scan_clk at 100 MHz through each OCC's scan
+gate; there the skew is judged and the insertion is reported only.
 
 10 Budgets
 ==========
@@ -668,22 +721,25 @@ The lane needs 6 of the 7.11 dmd_clk cycles that a frame lasts, which leaves
 -------------------
 
 The flow repairs against the same uncertainty and OCV as the sign-off, plus
-the margins in the table below. They cover the spread between builds of the
-same RTL, not a difference between the tools. After the ECO's extraction,
-the flow's worst setup at SS and worst hold at FF equalled the sign-off's
-to 0.1 ps in two runs. Builds without a setup margin and with a 10 ps hold
-margin ended 6 to 8 ps of setup and 5 to 6 ps of hold above zero, because
-the repairs stop at the margin and the detailed route then moves each path
-(6 to 11 ps of setup gained and 5 to 12 ps of hold lost after global
-route).
+the margins in the table below. After the last ECO's extraction, the
+flow's worst setup at SS and worst hold at FF equalled the sign-off's to
+0.1 ps in func in three runs (route-4, route-5 and route-7). Capture's hold
+at FF came 0.9 ps lower, because the flow times capture's port budgets with
+func's clocks. The flow aims at +20 ps of setup at SS and +15 ps of hold at
+FF in the sign-off, so that a chip top which times the block flat, where
+hold inside it is expected to read 4 to 6 ps worse, keeps about 10 ps. Each
+margin is that aim plus 2 ps for capture and rounding, and every hold
+repair keeps the setup margin. The detailed route gained 1 to 11 ps of
+setup over global route and lost 11 to 13 ps of hold in route-4, route-6
+and route-7, which the second ECO repairs on extracted wires.
 
 .. table:: Repair margins of the flow
 
    ======================  ==========  ==========================================
    Margin                  Value       Applied
    ======================  ==========  ==========================================
-   setup                   10 ps       tree, global route and both ECO stages
-   hold                    10 ps       tree, global route and both ECO stages
+   setup                   22 ps       tree, global route and both ECO stages
+   hold                    17 ps       tree, global route and both ECO stages
    ECO stages              2           the second on the extracted wires of the
                                        first, when either margin is not met
    ======================  ==========  ==========================================

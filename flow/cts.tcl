@@ -54,8 +54,46 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
   incr moved
 }
-detailed_placement
 puts "Clock gates: $moved moved to the centre of their registers"
+
+# ---------------------------------------------------------------------------
+# Clock cells ahead of the trees
+# ---------------------------------------------------------------------------
+
+# Synthesis leaves each OCC with an LVT ICGx2 and OR2x2 ahead of its root.
+# In route-8 those two cells took 96 ps of the dmd_clk insertion, at 51 to
+# 61 ps of slew, so they become SLVT cells of higher drive like the tree's
+# buffers. The clock gates of the lane become SLVT for the same reason.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set new_master ""
+  if {[regexp {^u_occ_[a-z]+\.u_func_gate$} $name]} {
+    set new_master $occ_gate_master
+  } elseif {[regexp {^u_occ_[a-z]+\.u_root_or$} $name]} {
+    set new_master $occ_root_master
+  } elseif {[string match ICG* $master]} {
+    set new_master $clock_gate_master
+  }
+  if {$new_master ne "" && $new_master ne $master} {
+    if {![$inst swapMaster [[ord::get_db] findMaster $new_master]]} {
+      error "$name: $master cannot become $new_master"
+    }
+    incr swapped
+  }
+}
+puts "Clock cells: $swapped given their tree masters"
+
+# The clock ports drive the OCC gate and its control flops directly. Each
+# gets a buffer at its pin, so that the outside sees one known cell.
+foreach port {adc_clk dmd_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [pin_centre $bterm] x y
+  insert_buffer_at port_$port $port_clock_buffer $net [$net getITerms] $x $y
+}
+detailed_placement
 elapsed "clock gates"
 
 # ---------------------------------------------------------------------------
@@ -89,6 +127,50 @@ foreach inst [$block getInsts] {
 }
 puts "OCC control flops: [llength $occ_flops] clock pins taken off"
 
+# A register file's write enable flop is placed beside the file, far from
+# the bus and bank flops of its clock. It comes off the tree with the file
+# and later hangs on a leaf of the file's own branch, at the depth of the
+# file's pin.
+proc enable_flop {file_inst} {
+  set iterm [$file_inst findITerm wen_in]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+set file_flops [dict create]
+foreach entry $macro_clocks {
+  lassign $entry name pin root
+  if {$pin ne "wclk" || $root ni $file_flop_roots} {
+    continue
+  }
+  set flop [enable_flop [$block findInst $name]]
+  if {$flop eq "" || [[[$flop findITerm CLK] getNet] getName] ne $root} {
+    error "$name: no write enable flop on $root"
+  }
+  dict lappend file_flops $name [$flop getName]
+  [$flop findITerm CLK] disconnect
+}
+puts "Write enable flops: [dict size $file_flops] taken off with their files"
+
 # ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
@@ -110,6 +192,173 @@ foreach name $occ_flops {
   set gate_clock [[[$block findInst $occ.u_func_gate] findITerm CLK] getNet]
   [[$block findInst $name] findITerm CLK] connect $gate_clock
 }
+
+# ---------------------------------------------------------------------------
+# OCC arming branches
+# ---------------------------------------------------------------------------
+
+# Each OCC's scan_en synchronizer sat at the end of the scan enable tree,
+# 1.2 ns behind the pin, and shift timing allows 1 ns inside the block for
+# that crossing. Its first flop gets a branch of its own from a buffer at the
+# pin.
+set scan_enable [$block findBTerm scan_en]
+lassign [pin_centre $scan_enable] x y
+foreach occ {u_occ_adc u_occ_dmd} {
+  set first [lindex [lmap inst [$block getInsts] {
+    expr {[string match "$occ.u_scan_en_sync.sync_first*" [$inst getName]] ? $inst : [continue]}
+  }] 0]
+  insert_buffer_at ${occ}_arming $arming_buffer [$scan_enable getNet] [list [$first findITerm D]] $x $y
+}
+
+# ---------------------------------------------------------------------------
+# Distant sinks and wide leaves
+# ---------------------------------------------------------------------------
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The first cell above a clock net that is not a buffer, or the port
+proc clock_source {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A sink placed far from its leaf driver moves to the nearest leaf buffer of
+# the same clock source, and a driver left without loads is removed.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    lappend clock_buffers [list $inst [clock_source $net]]
+  }
+}
+set moved 0
+set reach [expr {round($clock_reach_limit * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set moved_here 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set source [clock_source $net]
+    set best ""
+    set best_distance $reach
+    foreach entry $clock_buffers {
+      lassign $entry inst inst_source
+      if {$inst_source ne $source || $inst eq $driver_inst} {
+        continue
+      }
+      lassign [$inst getLocation] buffer_x buffer_y
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no buffer of $source within $clock_reach_limit um of [$sink getName]"
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "Tree: %s moved from %s to %s, %.1f um away" [$sink getName] \
+      [$driver_inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr moved
+    incr moved_here
+  }
+  if {$moved_here > 0 && [$net getITermCount] == 1 && [string match BUF* [[$driver_inst getMaster] getName]]} {
+    set clock_buffers [lsearch -all -inline -not -index 0 -exact $clock_buffers $driver_inst]
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "Tree: $moved distant clock sinks moved to a nearer buffer"
+
+# A leaf whose sinks span more than clock_span_limit is split by area, and
+# every group but the one nearest the driver gets a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $clock_span_limit} {
+    continue
+  }
+  set groups [dict create]
+  set centres [dict create]
+  set cell [expr {round($clock_group_size * $dbu)}]
+  foreach iterm $sinks x $xs y $ys {
+    dict lappend groups [list [expr {$x / $cell}] [expr {$y / $cell}]] [list $iterm $x $y]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set nearest ""
+  set nearest_distance 1e18
+  dict for {key members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    dict set centres $key [list $x $y]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $key
+      set nearest_distance $distance
+    }
+  }
+  dict for {key members} $groups {
+    if {$key eq $nearest} {
+      continue
+    }
+    lassign [dict get $centres $key] x y
+    insert_buffer_at clock_split_[incr split] $clock_split_buffer $net [lmap member $members {lindex $member 0}] $x $y
+  }
+}
+puts "Tree: $split clock leaf groups given a buffer of their own"
 
 set ::clock_tree_built 1
 read_constraints
@@ -268,9 +517,73 @@ dict for {key pins} $groups {
     set loads [list [$buffer findITerm A]]
   }
   dict set branches $key [list [$buffer findITerm A] 0 "" $stages]
+
+  # The write enable flop hangs on a leaf beside the last repeater
+  if {$root in $file_flop_roots && [dict exists $file_flops $name]} {
+    set flops [lmap flop [dict get $file_flops $name] {[$block findInst $flop] findITerm CLK}]
+    lassign [[[lindex $flops 0] getInst] getLocation] flop_x flop_y
+    set last [$block findInst clkbuf_macro_${index}_$stages]
+    insert_buffer_at clkbuf_macro_${index}_flops $macro_leaf_buffer [[$last findITerm A] getNet] $flops \
+      $flop_x $flop_y clknet_clkbuf_macro_${index}_flops
+  }
 }
 
-# A pin is padded while it is earlier than its goal, where the goal is the
+# Where a root's latest file pin cannot lead the median flop by the root's
+# tree_pad_leads, the root's register tree is delayed instead, one buffer at
+# a time, as long as the latest flop stays within the root's insertion cap.
+proc latest_pin {root} {
+  global branches groups root_clocks
+  set latest ""
+  dict for {key branch} $branches {
+    lassign $key name pin_root
+    if {$pin_root eq $root} {
+      set at_pin [arrival_at [get_pins $name/[lindex [dict get $groups $key] 0]] [dict get $root_clocks $root]]
+      if {$latest eq "" || $at_pin > $latest} {
+        set latest $at_pin
+      }
+    }
+  }
+  return $latest
+}
+
+set tree_pads 0
+foreach {root cap} $tree_pad_caps {
+  set clock [dict get $root_clocks $root]
+  set step $tree_pad_step
+  set previous ""
+  while {1} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 0
+    set flops [flop_arrivals $root $clock]
+    set median [lindex $flops [expr {[llength $flops] / 2}]]
+    if {$previous ne ""} {
+      set step [expr {max($step, $median - $previous)}]
+    }
+    set previous $median
+    set late [expr {[latest_pin $root] - ($median - [dict get $tree_pad_leads $root])}]
+    puts [format "Register tree %s: median flop %.1f ps, latest flop %.1f ps, latest pin %.1f ps after its goal" \
+      $root $median [lindex $flops end] $late]
+    dict set targets $root [expr {$median - $macro_clock_lead}]
+    if {$late <= $macro_clock_window || [lindex $flops end] + $step > $cap} {
+      break
+    }
+    set root_net [$block findNet $root]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      } elseif {[[$iterm getInst] getName] ne "clkbuf_macro_$root"} {
+        lappend loads $iterm
+      }
+    }
+    incr tree_pads
+    insert_buffer_at clkbuf_tree_pad_$tree_pads $tree_pad_buffer $root_net $loads $x $y clknet_clkbuf_tree_pad_$tree_pads
+  }
+}
+puts "Register trees: $tree_pads pad buffers"
+
+# A pin is padded while it is earlier than its goal by more than half a
+# pad, where the goal is the
 # lead below the median flop or, for the pins whose branch is too long to
 # reach that lead, the latest pin or flop of the domain less
 # macro_skew_limit.
@@ -289,7 +602,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       lassign $branch head count - stages
       set at_pin [arrival_at [get_pins $name/[lindex [dict get $groups $key] 0]] [dict get $root_clocks $root]]
       set goal [expr {max([dict get $targets $root] - $macro_clock_window, [dict get $floors $root])}]
-      if {$at_pin < $goal} {
+      if {$at_pin + $macro_pad_step / 2.0 < $goal} {
         lassign [dict get $branch_roots $root] net x y
         incr pads
         set pad [insert_buffer_at clkbuf_macro_pad_$pads $macro_pad_buffer [$head getNet] [list $head] $x $y \
@@ -335,6 +648,101 @@ estimate_parasitics -placement
 sta::find_timing_cmd 0
 elapsed "register file clocks"
 
+# ---------------------------------------------------------------------------
+# Useful skew of the NCO frequency words
+# ---------------------------------------------------------------------------
+
+# The scheduler's slot registers launch into each context's freq_active
+# registers, whose clock comes through the context's clock gate and reaches
+# them before the scheduler's own leaf. The paths out of those registers
+# have slack to spare, so each gated branch is delayed by at most half the
+# difference between the worst paths out of and into its registers, and no
+# later than macro_skew_limit after the earliest dmd_clk sink.
+proc branch_flops {net} {
+  set flops {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      } elseif {[is_tree_cell $inst]} {
+        lappend queue [[clock_output $inst] getNet]
+      }
+    }
+  }
+  return $flops
+}
+
+proc side_slack {side flops} {
+  set pin [dict get {from CLK to D} $side]
+  set pins [lmap inst $flops {pin_of $inst $pin}]
+  set paths [find_timing_paths -$side $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc latest_flop {flops clock} {
+  return [tcl::mathfunc::max {*}[lmap inst $flops {arrival_at [pin_of $inst CLK] $clock}]]
+}
+
+set skew_report [open $out_dir/cts_useful_skew.txt w]
+puts $skew_report [format "%-40s %5s %9s %9s %9s %9s %7s %9s" "Clock gate" Flops "Out (ps)" "In (ps)" \
+  "Out after" "In after" Buffers "Shift"]
+set dmd_earliest [lindex [flop_arrivals dmd_root dmd_clk] 0]
+dict for {key branch} $branches {
+  if {[lindex $key 1] eq "dmd_root"} {
+    set dmd_earliest [expr {min($dmd_earliest, [lindex $branch 2])}]
+  }
+}
+set skew_buffers 0
+set step $useful_skew_step
+set skew_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $useful_skew_gates [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend skew_gates [$inst getName]
+  }
+}
+if {[llength $skew_gates] == 0} {
+  error "no clock gate matches $useful_skew_gates"
+}
+foreach inst [lsort $skew_gates] {
+  set gate [$block findInst $inst]
+  set flops [branch_flops [[$gate findITerm GCLK] getNet]]
+  set out_before [side_slack from $flops]
+  set in_before [side_slack to $flops]
+  set arrival_before [latest_flop $flops dmd_clk]
+  set wanted [expr {min(($out_before - $in_before) / 2.0, $dmd_earliest + $macro_skew_limit - $arrival_before)}]
+  set count 0
+  set shift 0.0
+  lassign [$gate getLocation] x y
+  while {$count < $useful_skew_max_buffers && $shift + $step <= $wanted} {
+    set net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    incr skew_buffers
+    insert_buffer_at clkbuf_skew_$skew_buffers $useful_skew_buffer $net $loads $x $y clknet_clkbuf_skew_$skew_buffers
+    incr count
+    estimate_parasitics -placement
+    sta::find_timing_cmd 0
+    set previous $shift
+    set shift [expr {[latest_flop $flops dmd_clk] - $arrival_before}]
+    set step [expr {max($step, $shift - $previous)}]
+  }
+  set shift [expr {[latest_flop $flops dmd_clk] - $arrival_before}]
+  puts $skew_report [format "%-40s %5d %9.1f %9.1f %9.1f %9.1f %7d %9.1f" $inst [llength $flops] \
+    $out_before $in_before [side_slack from $flops] [side_slack to $flops] $count $shift]
+}
+close $skew_report
+puts [exec cat $out_dir/cts_useful_skew.txt]
+detailed_placement
+estimate_parasitics -placement
+sta::find_timing_cmd 0
+elapsed "useful skew"
+
 # Arrivals after the plan, per root
 set report [open $out_dir/cts_tree.txt w]
 puts $report [format "%-10s %7s %9s %9s %9s %9s" Root Flops "Min (ps)" "Median" "Max (ps)" "Spread"]
@@ -354,10 +762,14 @@ puts [exec cat $out_dir/cts_tree.txt]
 # dont-use list bars with every other xp cell.
 unset_dont_use [get_lib_cells $hold_cells]
 
+# The port budgets take their reference registers from the finished tree
+read_constraints
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $cts_repair_passes
 elapsed "setup repair"
-repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $hold_utilization
 elapsed "hold repair"
 
 # Slow hold buffers ahead of wide fanouts can break the slew limit, so the

@@ -38,7 +38,7 @@ report_slack $out_dir/grt_slack_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $route_repair_passes
-repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $hold_utilization
 repair_design
 detailed_placement
 global_connect

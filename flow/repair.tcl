@@ -45,7 +45,7 @@ proc repair_round {stage before} {
   set block [ord::get_db_block]
   repair_ties
   repair_design
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $hold_utilization
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $hold_utilization
   repair_timing -setup -setup_margin $setup_margin -max_passes $route_repair_passes
   detailed_placement
   check_placement

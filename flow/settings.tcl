@@ -124,6 +124,13 @@ foreach vt {LVT RVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 
+# Clock cells ahead of the trees and the port buffers
+set occ_gate_master        ICGx4_ASAP7_75t_SL
+set occ_root_master        OR2x6_ASAP7_75t_SL
+set clock_gate_master      ICGx2_ASAP7_75t_SL
+set port_clock_buffer      BUFx16f_ASAP7_75t_SL
+set arming_buffer          BUFx8_ASAP7_75t_R
+
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -138,20 +145,48 @@ set macro_clock_window     6
 set macro_root_buffer      BUFx16f_ASAP7_75t_SL
 set macro_branch_buffer    BUFx12f_ASAP7_75t_SL
 set macro_pad_buffer       BUFx4_ASAP7_75t_SL
+set macro_pad_step         14
 set macro_repeater_pitch   50
-set macro_skew_limit       70
+set macro_leaf_buffer      BUFx4_ASAP7_75t_SL
+set macro_skew_limit       55
 set macro_rounds           10
+set file_flop_roots        {hclk_root}
 
-# Repair margins. The ECO's own figures after extraction equalled the
-# sign-off's in route-4 and route-5 (setup at SS, hold at FF), so the margins
-# cover the spread between builds rather than the tools: those two runs and
-# route-3 ended 6 to 8 ps of setup and 5 to 6 ps of hold above zero, with no
-# setup margin and a 10 ps hold margin. Detailed routing gained 6 to 11 ps of
-# setup over global routing and lost 5 to 12 ps of hold.
+# A register tree is delayed where its files cannot lead it by the given
+# lead, up to an insertion cap 5 ps under the target of its clock at the
+# tree stage. The coefficient files may lag the hclk bank by 40 ps: their
+# write paths have over 1.4 ns of setup slack, so hold buffers protect
+# them, while ten pads at the hclk root for the full lead made capture's
+# hold at the north ports 8 ps worse than func's, which the flow does not
+# time. hclk has no insertion limit.
+set tree_pad_caps          {adc_root 295 dmd_root 315 hclk_root 400}
+set tree_pad_leads         {adc_root 40 dmd_root 40 hclk_root -40}
+set tree_pad_buffer        BUFx12f_ASAP7_75t_SL
+set tree_pad_step          20
+
+# Distant sinks and wide leaves
+set clock_reach_limit      100
+set clock_span_limit       90
+set clock_group_size       40
+set clock_split_buffer     BUFx4_ASAP7_75t_SL
+
+# Useful skew of the NCO frequency words
+set useful_skew_gates      u_lane.u_nco.g_context*.u_control_gate*
+set useful_skew_buffer     BUFx4_ASAP7_75t_SL
+set useful_skew_step       18
+set useful_skew_max_buffers 4
+
+# Repair margins. In route-4, route-5 and route-7 the flow's figures after
+# the second ECO equalled the sign-off's to 0.1 ps in func, and capture's
+# hold at FF came 0.9 ps lower, because the flow times capture's port
+# budgets with func's clocks. The sign-off targets are +20 ps of setup at SS
+# and +15 ps of hold at FF, which leave about 10 ps for a chip top that
+# times the block flat (hold inside a block reads 4 to 6 ps worse there).
+# Each margin is its target plus 2 ps for capture and rounding.
 set cts_repair_passes      1000
 set hold_cells             {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
-set setup_margin           10
-set hold_margin            10
+set setup_margin           22
+set hold_margin            17
 set hold_utilization       70
 
 # ---------------------------------------------------------------------------
@@ -167,14 +202,8 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # Finishing
 # ---------------------------------------------------------------------------
 
-# Port buffers, OCC arming branches and clock leaf splits of the ECO
-set port_clock_buffer     BUFx16f_ASAP7_75t_SL
+# Scan output port buffers of the ECO
 set port_output_buffer    BUFx4_ASAP7_75t_R
-set arming_buffer         BUFx8_ASAP7_75t_R
-set clock_reach_limit     100
-set clock_span_limit      90
-set clock_group_size      40
-set clock_split_buffer    BUFx4_ASAP7_75t_SL
 
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}

@@ -31,6 +31,7 @@ set design_file $::env(CLOCK_REPORT_DESIGN)
 
 if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   set rows [dict create]
+  set leads {}
   set notes {}
   set failures 0
 
@@ -52,6 +53,8 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
           lassign [lrange $line 1 end] row_mode row_corner clock domain pins earliest latest
           dict set rows [list $row_mode $row_corner $clock $domain] [list $pins $earliest $latest]
           incr found
+        } elseif {[string match "LEAD *" $line]} {
+          lappend leads [lrange $line 1 end]
         } elseif {[string match "NOTE *" $line] && [lrange $line 1 end] ni $notes} {
           lappend notes [lrange $line 1 end]
         }
@@ -100,6 +103,17 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
         lassign [dict get $rows $key] pins earliest latest
         puts [format "%-8s %-9s %-9s %-6s %6d %10.1f %10.1f %8.1f" $mode {*}$domain_key $corner $pins $earliest $latest [expr {$latest - $earliest}]]
       }
+    }
+  }
+
+  # Register file leads in func at the judged corner, not judged
+  puts ""
+  puts "Register file clock pins in func at $judged_corner, lead over the median flop of the domain, not judged"
+  puts [format "%-9s %-44s %10s %10s %8s" Clock Pin "Pin (ps)" "Median" "Lead"]
+  foreach lead [lsort -index 3 $leads] {
+    lassign $lead lead_mode lead_corner clock name insertion median
+    if {$lead_mode eq "func" && $lead_corner eq $judged_corner} {
+      puts [format "%-9s %-44s %10.1f %10.1f %8.1f" $clock $name $insertion $median [expr {$median - $insertion}]]
     }
   }
 
@@ -247,6 +261,8 @@ foreach clock [all_clocks] {
 set unclocked 0
 set stray 0
 set spans [dict create]
+set file_pins {}
+set flop_insertions [dict create]
 foreach pin $sinks {
   set domain [domain_of [sta::sta_to_db_pin $pin]]
   if {$domain eq ""} {
@@ -260,9 +276,15 @@ foreach pin $sinks {
     puts "clock_report $mode: no clock reaches [get_full_name $pin]"
     continue
   }
+  set is_file [string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]]
   dict for {clock arrival} $found {
     set insertion [expr {$arrival - [dict get $source_arrival $clock]}]
     set key [list $clock $domain]
+    if {$is_file} {
+      lappend file_pins [list $clock $domain [get_full_name $pin] $insertion]
+    } else {
+      dict lappend flop_insertions $key $insertion
+    }
     if {[dict exists $spans $key]} {
       lassign [dict get $spans $key] count earliest latest
       dict set spans $key [list [incr count] [expr {min($earliest, $insertion)}] [expr {max($latest, $insertion)}]]
@@ -276,6 +298,14 @@ foreach key [lsort [dict keys $spans]] {
   lassign $key clock domain
   lassign [dict get $spans $key] count earliest latest
   puts [format "ROW %s %s %s %s %d %.2f %.2f" $mode $design_corner $clock $domain $count $earliest $latest]
+}
+
+# Lead of each register file clock pin over the median flop of its domain
+foreach entry $file_pins {
+  lassign $entry clock domain name insertion
+  set flops [lsort -real [dict get $flop_insertions [list $clock $domain]]]
+  set median [lindex $flops [expr {[llength $flops] / 2}]]
+  puts [format "LEAD %s %s %s %s %.2f %.2f" $mode $design_corner $clock $name $insertion $median]
 }
 if {$unclocked > 0 || $stray > 0 || [dict size $spans] == 0} {
   puts "clock_report $mode $design_corner: $unclocked pins without a clock, $stray outside every domain"
