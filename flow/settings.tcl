@@ -202,8 +202,10 @@ set rcx_rules             $platform_dir/rcx_patterns.rules
 # Finishing
 # ---------------------------------------------------------------------------
 
-# Scan output port buffers of the ECO
+# Scan output port buffers of the ECO, and the reach around each changed
+# cell within which the ECO routes its neighbours' nets again
 set port_output_buffer    BUFx4_ASAP7_75t_R
+set eco_neighbour_reach   1.0
 
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}
