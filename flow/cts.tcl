@@ -460,7 +460,7 @@ set root_clocks {adc_root adc_clk dmd_root dmd_clk hclk_root hclk}
 # every leaf below the tree net that it hangs on. Each root therefore gets a
 # macro branch of its own: one buffer on the root net, and from it a chain
 # for each register file and clock to the pins. Pad buffers ahead of each
-# branch bring its pins macro_clock_lead ahead of the median flop. That keeps
+# branch bring its pins macro_clock_leads ahead of the median flop. That keeps
 # the write and read address paths' hold margin and gives the read data paths
 # the lead for setup.
 set groups [dict create]
@@ -478,7 +478,7 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 2}]] {
     error "no flop found below $root"
   }
   set median [lindex $flops [expr {[llength $flops] / 2}]]
-  dict set targets $root [expr {$median - $macro_clock_lead}]
+  dict set targets $root [expr {$median - [dict get $macro_clock_leads $root]}]
 
   set root_net [$block findNet $root]
   foreach iterm [$root_net getITerms] {
@@ -563,7 +563,7 @@ foreach {root cap} $tree_pad_caps {
     set late [expr {[latest_pin $root] - ($median - [dict get $tree_pad_leads $root])}]
     puts [format "Register tree %s: median flop %.1f ps, latest flop %.1f ps, latest pin %.1f ps after its goal" \
       $root $median [lindex $flops end] $late]
-    dict set targets $root [expr {$median - $macro_clock_lead}]
+    dict set targets $root [expr {$median - [dict get $macro_clock_leads $root]}]
     if {$late <= $macro_clock_window || [lindex $flops end] + $step > $cap} {
       break
     }
@@ -630,14 +630,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # The lead is the median flop's arrival less the pin's, so the plan asks
-# for macro_clock_lead and a negative lead is a late pin.
+# for macro_clock_leads and a negative lead is a late pin.
 set report [open $out_dir/cts_macro_clocks.txt w]
 puts $report [format "%-32s %-10s %-10s %9s %5s %9s %9s %9s" "Register file" Pins Root Repeaters Pads \
   "Pin (ps)" "Goal (ps)" "Lead (ps)"]
 dict for {key branch} $branches {
   lassign $key name root
   lassign $branch head count at_pin stages
-  set median [expr {[dict get $targets $root] + $macro_clock_lead}]
+  set median [expr {[dict get $targets $root] + [dict get $macro_clock_leads $root]}]
   puts $report [format "%-32s %-10s %-10s %9d %5d %9.1f %9.1f %9.1f" $name [join [dict get $groups $key] ,] $root \
     $stages $count $at_pin [dict get $targets $root] [expr {$median - $at_pin}]]
 }
