@@ -59,6 +59,11 @@ Each run that decided something has a record here. Figures are at SS
                        (GDS equal object for object), SIGNOFF PASS and
                        release PASS, timing model check passes with flat
                        tables (``final.png``)
+   route-9   096b6f3   development build, clock plan in the tree stage and
+                       22/17 ps margins: setup +34.0 ps, hold +16.4 ps, dmd
+                       insertion 290.2 ps, hclk skew 60.3 ps; sign-off 29
+                       passed, rebuilt failed on route-8's views
+                       (``route-9.png``)
    ========  ========  ======================================================
 
 The table below gives the main figures of the runs that reached a routed
@@ -77,4 +82,5 @@ TNS was 0 ps in each, area is cells and macros).
    route-6   second ECO   +12.0      +10.0       0         0           13,654
    route-7   sign-off     +10.3      +9.1        0         0           13,642
    route-8   sign-off     +10.3      +9.1        0         0           13,642
+   route-9   sign-off     +34.0      +16.4       0         0           14,082
    ========  ===========  =========  ==========  ========  ==========  =============

@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s4.nsin_code[19]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[1].g_lane[0].product_carry[12]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 160.0622 ps late and 138.0843 ps early at FF.
-set_input_delay -clock adc_clk -max 590.0622  [get_ports {adc_data* adc_frame}]  ;# 430 + 160.0622
-set_input_delay -clock adc_clk -min 198.0843  [get_ports {adc_data* adc_frame}]  ;# 60 + 138.0843
+# 170.2431 ps late and 147.8444 ps early at FF.
+set_input_delay -clock adc_clk -max 600.2431  [get_ports {adc_data* adc_frame}]  ;# 430 + 170.2431
+set_input_delay -clock adc_clk -min 207.8444  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.8444
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_farrow.g_context[3].history[51]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[97]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 196.2740 ps late and 167.1031 ps early at FF.
-set_input_delay  -clock dmd_clk -max 696.2740  [get_ports out_ready]  ;# 500 + 196.2740
-set_input_delay  -clock dmd_clk -min 167.1031  [get_ports out_ready]  ;# 0 + 167.1031
-set_output_delay -clock dmd_clk -max 303.7260  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 196.2740
-set_output_delay -clock dmd_clk -min -167.1031 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 167.1031
+# 176.0252 ps late and 150.7096 ps early at FF.
+set_input_delay  -clock dmd_clk -max 676.0252  [get_ports out_ready]  ;# 500 + 176.0252
+set_input_delay  -clock dmd_clk -min 150.7096  [get_ports out_ready]  ;# 0 + 150.7096
+set_output_delay -clock dmd_clk -max 323.9748  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 176.0252
+set_output_delay -clock dmd_clk -min -150.7096 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 150.7096
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.hrdata[0]$_SDFFE_PP0P_/CLK,
+# scan_clk budgets count from u_regs.coef_waddr[4]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 130.5958 ps late and 111.6732 ps early at FF.
+# 155.7443 ps late and 134.4473 ps early at FF.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4130.5958 $scan_inputs  ;# 4000 + 130.5958
-set_input_delay  -clock scan_clk -min 111.6732  $scan_inputs  ;# 0 + 111.6732
-set_output_delay -clock scan_clk -max 3869.4042 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 130.5958
-set_output_delay -clock scan_clk -min -111.6732 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 111.6732
+set_input_delay  -clock scan_clk -max 4155.7443 $scan_inputs  ;# 4000 + 155.7443
+set_input_delay  -clock scan_clk -min 134.4473  $scan_inputs  ;# 0 + 134.4473
+set_output_delay -clock scan_clk -max 3844.2557 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 155.7443
+set_output_delay -clock scan_clk -min -134.4473 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 134.4473
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

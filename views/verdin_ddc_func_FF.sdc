@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s4.nsin_code[19]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[1].g_lane[0].product_carry[12]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 160.0622 ps late and 138.0843 ps early at FF.
-set_input_delay -clock adc_clk -max 590.0622  [get_ports {adc_data* adc_frame}]  ;# 430 + 160.0622
-set_input_delay -clock adc_clk -min 198.0843  [get_ports {adc_data* adc_frame}]  ;# 60 + 138.0843
+# 170.2431 ps late and 147.8444 ps early at FF.
+set_input_delay -clock adc_clk -max 600.2431  [get_ports {adc_data* adc_frame}]  ;# 430 + 170.2431
+set_input_delay -clock adc_clk -min 207.8444  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.8444
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_farrow.g_context[3].history[51]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[97]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 196.2740 ps late and 167.1031 ps early at FF.
-set_input_delay  -clock dmd_clk -max 696.2740  [get_ports out_ready]  ;# 500 + 196.2740
-set_input_delay  -clock dmd_clk -min 167.1031  [get_ports out_ready]  ;# 0 + 167.1031
-set_output_delay -clock dmd_clk -max 303.7260  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 196.2740
-set_output_delay -clock dmd_clk -min -167.1031 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 167.1031
+# 176.0252 ps late and 150.7096 ps early at FF.
+set_input_delay  -clock dmd_clk -max 676.0252  [get_ports out_ready]  ;# 500 + 176.0252
+set_input_delay  -clock dmd_clk -min 150.7096  [get_ports out_ready]  ;# 0 + 150.7096
+set_output_delay -clock dmd_clk -max 323.9748  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 176.0252
+set_output_delay -clock dmd_clk -min -150.7096 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 150.7096
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.hrdata[0]$_SDFFE_PP0P_/CLK,
+# hclk budgets count from u_regs.coef_waddr[4]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 104.5728 ps late and 88.8770 ps early at FF.
+# 102.2925 ps late and 87.2155 ps early at FF.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1904.5728 $north_inputs  ;# 1800 + 104.5728
-set_input_delay  -clock hclk -min 88.8770   $north_inputs  ;# 0 + 88.8770
-set_output_delay -clock hclk -max 1695.4272 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 104.5728
-set_output_delay -clock hclk -min -88.8770  [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 88.8770
+set_input_delay  -clock hclk -max 1902.2925 $north_inputs  ;# 1800 + 102.2925
+set_input_delay  -clock hclk -min 87.2155   $north_inputs  ;# 0 + 87.2155
+set_output_delay -clock hclk -max 1697.7075 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 102.2925
+set_output_delay -clock hclk -min -87.2155  [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 87.2155
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s2_lane0.out_re[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[2].product_sum[19]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 261.8814 ps late and 222.6274 ps early at SS.
-set_input_delay -clock adc_clk -max 691.8814  [get_ports {adc_data* adc_frame}]  ;# 430 + 261.8814
-set_input_delay -clock adc_clk -min 282.6274  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.6274
+# 259.7718 ps late and 223.3197 ps early at SS.
+set_input_delay -clock adc_clk -max 689.7718  [get_ports {adc_data* adc_frame}]  ;# 430 + 259.7718
+set_input_delay -clock adc_clk -min 283.3197  [get_ports {adc_data* adc_frame}]  ;# 60 + 223.3197
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_nco.freq_active[74]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_farrow.first_sum[10]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 321.4775 ps late and 271.5020 ps early at SS.
-set_input_delay  -clock dmd_clk -max 821.4775  [get_ports out_ready]  ;# 500 + 321.4775
-set_input_delay  -clock dmd_clk -min 271.5020  [get_ports out_ready]  ;# 0 + 271.5020
-set_output_delay -clock dmd_clk -max 178.5225  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 321.4775
-set_output_delay -clock dmd_clk -min -271.5020 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 271.5020
+# 268.4387 ps late and 230.9847 ps early at SS.
+set_input_delay  -clock dmd_clk -max 768.4387  [get_ports out_ready]  ;# 500 + 268.4387
+set_input_delay  -clock dmd_clk -min 230.9847  [get_ports out_ready]  ;# 0 + 230.9847
+set_output_delay -clock dmd_clk -max 231.5613  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 268.4387
+set_output_delay -clock dmd_clk -min -230.9847 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 230.9847
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.u_adc_transfer.bank_write$_DFFE_PP_/CLK,
+# hclk budgets count from u_regs.phase_addr[8]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 166.3654 ps late and 141.1453 ps early at SS.
+# 162.2680 ps late and 136.1820 ps early at SS.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1966.3654 $north_inputs  ;# 1800 + 166.3654
-set_input_delay  -clock hclk -min 141.1453  $north_inputs  ;# 0 + 141.1453
-set_output_delay -clock hclk -max 1633.6346 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 166.3654
-set_output_delay -clock hclk -min -141.1453 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 141.1453
+set_input_delay  -clock hclk -max 1962.2680 $north_inputs  ;# 1800 + 162.2680
+set_input_delay  -clock hclk -min 136.1820  $north_inputs  ;# 0 + 136.1820
+set_output_delay -clock hclk -max 1637.7320 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.2680
+set_output_delay -clock hclk -min -136.1820 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.1820
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

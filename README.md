@@ -28,6 +28,21 @@ mid-height (slice buffer); the platform ships no layout for them.
 
 ## Status
 
+**Release 1.1 is under way and not signed off.** Commit 096b6f3 builds the
+whole clock plan in the tree stage and repairs to 22 ps of setup and 17 ps
+of hold (specification sections 9.1 and 10.1). Its development build,
+run route-9 (`runs/route-9.rst`), ended the whole sign-off with 29 passed
+and one failure, `rebuilt`, because the committed views were still
+route-8's. Route-9's views are now committed and `signoff run --only
+rebuilt` passes with them, but the whole sign-off was not run again.
+Route-9's figures against the targets of this release: setup +34.0 ps at
+SS, hold +16.5 ps (func) and +16.4 ps (capture) at FF, clock slew 37.6 ps
+at TT, adc_clk and dmd_clk insertion 270.7 and 290.2 ps, skew adc / dmd /
+hclk 53.4 / 45.9 / 60.3 ps. The hclk skew misses its 60 ps target, and
+commit a7c0b4b, tried only to global route, aims at it. The standalone
+SDCs are now one per mode and corner. Release 1.1 needs a fresh-clone
+`make signoff` of the current commit, which was not run.
+
 **Release 1.0 is signed off in the frozen outline:** run route-8, built by
 `make signoff` alone in a fresh clone of commit e0bca6d, with no `build/`
 folder and an empty HOME, ended
@@ -114,14 +129,15 @@ setup and hold).
 
 ### Open
 
-- The farthest history files cannot reach the planned 40 ps clock lead over the median adc flop. With a repeater at their pins they arrive 14.1 ps (hist0), 7.7 ps (hist5) and 4.9 ps (hist1) after it, against 33 ps in route-5, inside the skew limit. The coefficient files' hclk write clocks are 22 to 31 ps late (`runs/route-7.rst`).
-- The clock slew at `u_regs.coef_wen[0]` is 57.2 ps at TT against 60 ps. The ECO hangs the coefficient write-enable flops on their files' branches, whose last repeater now also drives the file's 25 fF clock pin. The fix belongs in the tree stage (hclk clustering by place), which would rerun the design from the tree.
-- The dmd_clk insertion delay is 338.9 ps against 350 ps, 11 ps of room.
+- Release 1.1 is not signed off: no fresh-clone build of the current commit was run, route-9 is a development build whose whole sign-off failed only on `rebuilt` before its views were committed, and the release run, the timing model check and the OCC record were not run on it. The views in `views/` are route-9's; release 1.0's are those of commit e0bca6d.
+- hclk skew is 60.3 ps in route-9 against the 60 ps target (80 ps limit). Commit a7c0b4b changes the hclk branch goal; its trial tree had a spread of 37.0 ps at placement estimates, and it was not routed.
+- Each ECO round now reroutes the signal nets of every cell within 1 um of a changed cell, to get past DRT-1231. In route-9 that was about 76,000 nets a round and doubled each ECO's time; a narrower set is open.
+- Eight of the 22 register-file pins lead their domain's median flop by less than the 40 ps plan (route-9's clock report gives every lead).
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
 - The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.1 ps of error seen at 60 fF.
 - Three mutants of the sign-off's draw survive (a bit of the slice-buffer pair compare in `lane_sched.v`, `br_valid` set during reset in `adc_front.v`, and the COEF_SET pending set loaded on the wrong condition in `regs_adc.v`). None changed a port in the bench's runs; `tb/README.rst` gives the reasoning. No test yet tells them apart.
 - The three SPEF views are one extraction, because the platform has one extraction corner.
-- Hold inside the block is +9.1 ps at FF (capture, `hwdata[5]` to coefficient file 2) and setup +10.3 ps at SS (the NCO frequency-word path from `slot_ctx[2]`, which loses about 75 ps to the early clock of the context-gated registers; the useful-skew plan in `runs/route-7.rst` was not applied). A chip top that times the block flat should allow for a few ps more hold inside it.
+- Release 1.0 (route-8) keeps +9.1 ps of hold at FF and +10.3 ps of setup at SS; route-9 reaches +16.4 and +34.0 ps.
 - Register-file power and the IR drop near the files rest on the platform's typical-only model and the locked per-file power, so they are estimates.
 - Small repeated code remains: the report blocks at the end of `eco.tcl` and `eco2.tcl`, the driver loops in `eco.tcl`, the create lines of `insert_buffer_at` and `insert_driver_buffer`, and the input declarations of the netlist benches. Merging the flow scripts would rerun the ECO stages.
 
