@@ -58,7 +58,7 @@ its commit. RTL, bench, coverage and mutant figures are from commit a8d14a6
 (run func-3) and are measured again by every whole sign-off. The physical
 and sign-off figures are from run route-8 (`runs/route-8.rst`), whose
 layout is the same as route-7's: every stage report is byte-identical and
-the GDS equal object for object. Its figures are in `runs/signoff.csv`.
+the GDS equal object for object. `runs/signoff.csv` now holds route-9's figures, written by its sign-off's `--record`; route-8's are in the file at commit e0bca6d.
 The commits after e0bca6d give the two model writers one procedure for
 their constraints (the 18 models rebuilt from route-7's database with it
 are byte-identical) and change documentation and run records.
@@ -129,6 +129,7 @@ setup and hold).
 
 ### Open
 
+- `doc/release_notes.rst` still lists release 1.0's views (route-8, per-mode SDC names); the committed `views/` are route-9's and have no release notes yet.
 - Release 1.1 is not signed off: no fresh-clone build of the current commit was run, route-9 is a development build whose whole sign-off failed only on `rebuilt` before its views were committed, and the release run, the timing model check and the OCC record were not run on it. The views in `views/` are route-9's; release 1.0's are those of commit e0bca6d.
 - hclk skew is 60.3 ps in route-9 against the 60 ps target (80 ps limit). Commit a7c0b4b changes the hclk branch goal; its trial tree had a spread of 37.0 ps at placement estimates, and it was not routed.
 - Each ECO round now reroutes the signal nets of every cell within 1 um of a changed cell, to get past DRT-1231. In route-9 that was about 76,000 nets a round and doubled each ECO's time; a narrower set is open.
