@@ -649,19 +649,22 @@ together on the hclk tree.
 
 The register files of adc_clk and dmd_clk should lead the median flop of
 their domain by 40 ps, which keeps the hold margin of the write and read
-address paths and gives the read data paths time for setup. Where the
-latest file of such a root cannot lead by that much, the register tree
-below the root is delayed by pad buffers at the root, as long as its latest
-flop stays under the tree-stage cap of the clock (295 ps for adc_clk,
-315 ps for dmd_clk). Pad buffers ahead of each branch then bring the
-earlier files to within half a pad of the lead. No file's pins are left
-more than 55 ps below the latest flop or pin of the domain, so a file whose
-chain is long or whose root is capped leads by less. The coefficient files
-may lag the hclk bank by up to 40 ps, and the hclk tree is padded only that
-far. Their write paths have over 1.4 ns of setup slack and take hold
-buffers, while padding the hclk tree for the full lead made capture's hold
-at the north ports 8 ps worse than func's through OCV on the pads. The
-clock report gives the lead of every file pin on the routed design.
+address paths and gives the read data paths time for setup. Where the latest
+file of such a root cannot lead by that much, the register tree below the
+root is delayed by pad buffers at the root, as long as its latest flop stays
+under the tree-stage cap of the clock (295 ps for adc_clk, 315 ps for
+dmd_clk). Pad buffers ahead of each branch then bring the earlier files to
+within half a pad of the lead. No file's pins are left more than 55 ps below
+the latest flop or pin of the domain, so a file whose chain is long or whose
+root is capped leads by less. The coefficient files' branches aim at the
+hclk bank's median rather than ahead of it, since with a 40 ps goal the near
+files and their write enable flops came up to 32 ps ahead of the bank (hclk
+skew 60.3 ps in route-9). The far files may lag the bank by up to 40 ps, and
+the hclk tree is padded only that far. Their write paths have over 1.4 ns of
+setup slack and take hold buffers, while padding the hclk tree for the full
+lead made capture's hold at the north ports 8 ps worse than func's through
+OCV on the pads. The clock report gives the lead of every file pin on the
+routed design.
 
 A sink more than 100 um from its leaf driver moves to the nearest leaf
 buffer of the same clock, and a leaf whose sinks span more than 90 um is

@@ -140,10 +140,10 @@ set clock_cluster_diameter 50
 # pins, which cost 64 ps at 163 ps of slew, so they arrived up to 36 ps after
 # the median adc flop. Each chain now ends at its pins, and with 50 um
 # stages the farthest file arrives 14 ps after that flop.
-# The coefficient files' write clocks are aligned with the hclk bank rather
-# than ahead of it. Their near files' branches are short, and with a lead
-# they and their write enable flops came 30 ps ahead of the bank, which put
-# the domain at 60.9 ps of skew (route-9).
+# The coefficient files' write clocks are aimed at the hclk bank's median
+# rather than ahead of it. The near files' branches are short, and with a
+# 40 ps goal they and their write enable flops came up to 32 ps ahead of
+# the bank, which put the domain at 60.3 ps of skew (route-9).
 set macro_clock_leads      {adc_root 40 dmd_root 40 hclk_root 0}
 set macro_clock_window     6
 set macro_root_buffer      BUFx16f_ASAP7_75t_SL
