@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s3.rotate_data[38]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[1].product_carry[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 200.9269 ps late and 173.8151 ps early at TT.
-set_input_delay -clock adc_clk -max 630.9269  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.9269
-set_input_delay -clock adc_clk -min 233.8151  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.8151
+# 200.3335 ps late and 173.1658 ps early at TT.
+set_input_delay -clock adc_clk -max 630.3335  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.3335
+set_input_delay -clock adc_clk -min 233.1658  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.1658
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[128]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[2].odd_line[78]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 208.1188 ps late and 177.2672 ps early at TT.
-set_input_delay  -clock dmd_clk -max 708.1188  [get_ports out_ready]  ;# 500 + 208.1188
-set_input_delay  -clock dmd_clk -min 177.2672  [get_ports out_ready]  ;# 0 + 177.2672
-set_output_delay -clock dmd_clk -max 291.8812  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1188
-set_output_delay -clock dmd_clk -min -177.2672 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.2672
+# 208.1247 ps late and 177.6182 ps early at TT.
+set_input_delay  -clock dmd_clk -max 708.1247  [get_ports out_ready]  ;# 500 + 208.1247
+set_input_delay  -clock dmd_clk -min 177.6182  [get_ports out_ready]  ;# 0 + 177.6182
+set_output_delay -clock dmd_clk -max 291.8753  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1247
+set_output_delay -clock dmd_clk -min -177.6182 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.6182
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.coef_waddr[3]$_DFFE_PP_/CLK,
+# scan_clk budgets count from u_regs.phase_addr[9]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 187.0119 ps late and 159.9431 ps early at TT.
+# 187.0497 ps late and 159.9182 ps early at TT.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4187.0119 $scan_inputs  ;# 4000 + 187.0119
-set_input_delay  -clock scan_clk -min 159.9431  $scan_inputs  ;# 0 + 159.9431
-set_output_delay -clock scan_clk -max 3812.9881 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 187.0119
-set_output_delay -clock scan_clk -min -159.9431 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 159.9431
+set_input_delay  -clock scan_clk -max 4187.0497 $scan_inputs  ;# 4000 + 187.0497
+set_input_delay  -clock scan_clk -min 159.9182  $scan_inputs  ;# 0 + 159.9182
+set_output_delay -clock scan_clk -max 3812.9503 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 187.0497
+set_output_delay -clock scan_clk -min -159.9182 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 159.9182
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[2].product_sum[19]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s2_lane1.out_im[10]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 259.7718 ps late and 223.3197 ps early at SS.
-set_input_delay -clock adc_clk -max 689.7718  [get_ports {adc_data* adc_frame}]  ;# 430 + 259.7718
-set_input_delay -clock adc_clk -min 283.3197  [get_ports {adc_data* adc_frame}]  ;# 60 + 223.3197
+# 258.9443 ps late and 222.3959 ps early at SS.
+set_input_delay -clock adc_clk -max 688.9443  [get_ports {adc_data* adc_frame}]  ;# 430 + 258.9443
+set_input_delay -clock adc_clk -min 282.3959  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.3959
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_farrow.first_sum[10]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[4].odd_line[65]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 268.4387 ps late and 230.9847 ps early at SS.
-set_input_delay  -clock dmd_clk -max 768.4387  [get_ports out_ready]  ;# 500 + 268.4387
-set_input_delay  -clock dmd_clk -min 230.9847  [get_ports out_ready]  ;# 0 + 230.9847
-set_output_delay -clock dmd_clk -max 231.5613  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 268.4387
-set_output_delay -clock dmd_clk -min -230.9847 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 230.9847
+# 270.4060 ps late and 229.5232 ps early at SS.
+set_input_delay  -clock dmd_clk -max 770.4060  [get_ports out_ready]  ;# 500 + 270.4060
+set_input_delay  -clock dmd_clk -min 229.5232  [get_ports out_ready]  ;# 0 + 229.5232
+set_output_delay -clock dmd_clk -max 229.5940  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 270.4060
+set_output_delay -clock dmd_clk -min -229.5232 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 229.5232
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.phase_addr[8]$_DFFE_PP_/CLK,
+# hclk budgets count from u_regs.error_first$_SDFF_PP0_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 162.2680 ps late and 136.1820 ps early at SS.
+# 162.1809 ps late and 136.1747 ps early at SS.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1962.2680 $north_inputs  ;# 1800 + 162.2680
-set_input_delay  -clock hclk -min 136.1820  $north_inputs  ;# 0 + 136.1820
-set_output_delay -clock hclk -max 1637.7320 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.2680
-set_output_delay -clock hclk -min -136.1820 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.1820
+set_input_delay  -clock hclk -max 1962.1809 $north_inputs  ;# 1800 + 162.1809
+set_input_delay  -clock hclk -min 136.1747  $north_inputs  ;# 0 + 136.1747
+set_output_delay -clock hclk -max 1637.8191 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.1809
+set_output_delay -clock hclk -min -136.1747 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.1747
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

@@ -79,17 +79,17 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # Every port on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_fft.u_s2_lane0.line_re[0][17]$_DFF_P_/CLK,
+# scan_clk budgets count from u_front.u_mac.branch_data[15]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 263.7392 ps late and 228.5003 ps early at TT.
+# 263.5443 ps late and 228.1929 ps early at TT.
 set scan_inputs [get_ports {hclk adc_data* adc_frame out_ready
                             hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
 set scan_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4263.7392 $scan_inputs  ;# 4000 + 263.7392
-set_input_delay  -clock scan_clk -min 228.5003  $scan_inputs  ;# 0 + 228.5003
-set_output_delay -clock scan_clk -max 3736.2608 $scan_outputs  ;# 4000 - 263.7392
-set_output_delay -clock scan_clk -min -228.5003 $scan_outputs  ;# 0 - 228.5003
+set_input_delay  -clock scan_clk -max 4263.5443 $scan_inputs  ;# 4000 + 263.5443
+set_input_delay  -clock scan_clk -min 228.1929  $scan_inputs  ;# 0 + 228.1929
+set_output_delay -clock scan_clk -max 3736.4557 $scan_outputs  ;# 4000 - 263.5443
+set_output_delay -clock scan_clk -min -228.1929 $scan_outputs  ;# 0 - 228.1929
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs
