@@ -17,7 +17,7 @@ export FLOW_OUT THREADS RTL_FILES SDC
 LIBRARY   := flow/common.tcl
 ROUTE     := $(OPENROAD) -exit -no_init -no_splash
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco2 fill final signoff clean-flow FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 fill final signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_OUT)/synth.v
@@ -30,6 +30,7 @@ grt:       $(FLOW_OUT)/grt.odb
 route:     $(FLOW_OUT)/route.odb
 eco:       $(FLOW_OUT)/eco.odb
 eco2:      $(FLOW_OUT)/eco2.odb
+eco3:      $(FLOW_OUT)/eco3.odb
 fill:      $(FLOW_OUT)/fill.odb
 final:     $(FLOW_OUT)/final.gds
 
@@ -61,7 +62,9 @@ GRT_INPUTS       := $(LIBRARY) flow/grt.tcl $(FLOW_OUT)/cts.odb $(SDC)
 ROUTE_INPUTS     := $(LIBRARY) flow/routing.tcl flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC)
 ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
 ECO2_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco2.tcl $(FLOW_OUT)/eco.odb $(SDC)
-FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco2.odb $(SDC)
+ECO3_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco3.tcl $(FLOW_OUT)/eco2.odb $(SDC) \
+                    constraints/capture.sdc constraints/environment.sdc constraints/crossings.sdc
+FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco3.odb $(SDC)
 FINAL_INPUTS     := $(LIBRARY) flow/final.tcl $(FLOW_OUT)/fill.odb $(SDC)
 
 $(FLOW_OUT)/synth.hash: FORCE
@@ -94,7 +97,10 @@ $(FLOW_OUT)/eco.hash: $(FLOW_OUT)/route.odb FORCE
 $(FLOW_OUT)/eco2.hash: $(FLOW_OUT)/eco.odb FORCE
 	$(call stamp,$(ECO2_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
 
-$(FLOW_OUT)/fill.hash: $(FLOW_OUT)/eco2.odb FORCE
+$(FLOW_OUT)/eco3.hash: $(FLOW_OUT)/eco2.odb FORCE
+	$(call stamp,$(ECO3_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
+
+$(FLOW_OUT)/fill.hash: $(FLOW_OUT)/eco3.odb FORCE
 	$(call stamp,$(FILL_INPUTS),$(SDC) $(THREADS) $(settings_all))
 
 $(FLOW_OUT)/final.hash: $(FLOW_OUT)/fill.odb FORCE
@@ -135,6 +141,9 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.hash
 
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.hash
 	$(ROUTE) -log $(FLOW_OUT)/eco2.log flow/eco2.tcl
+
+$(FLOW_OUT)/eco3.odb: $(FLOW_OUT)/eco3.hash
+	$(ROUTE) -log $(FLOW_OUT)/eco3.log flow/eco3.tcl
 
 $(FLOW_OUT)/fill.odb: $(FLOW_OUT)/fill.hash
 	$(ROUTE) -log $(FLOW_OUT)/fill.log flow/fill.tcl

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage eco2
+load_stage eco3
 set ::clock_tree_built 1
 read_constraints
 

@@ -24,7 +24,7 @@ set signoff_file build/signoff/verdin_ddc/report.json
 if {[info exists ::env(INTEGRATION_SIGNOFF)]} {
   set signoff_file $::env(INTEGRATION_SIGNOFF)
 }
-foreach file [list $design_file $signoff_file $flow_dir/scan_chains.txt $flow_dir/eco2.spef] {
+foreach file [list $design_file $signoff_file $flow_dir/scan_chains.txt $flow_dir/eco3.spef] {
   if {![file exists $file]} {
     fail "$file not found"
   }
@@ -373,7 +373,7 @@ if {[info exists ::env(INTEGRATION_CLOCKS)]} {
   close $handle
 } else {
   set ::env(CLOCK_REPORT_DESIGN) $design_file
-  set ::env(CLOCK_REPORT_SPEF)   $flow_dir/eco2.spef
+  set ::env(CLOCK_REPORT_SPEF)   $flow_dir/eco3.spef
   catch {exec openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>@1} clock_output
   set handle [open [file rootname $::env(INTEGRATION_OUT)]_clocks.log w]
   puts $handle $clock_output

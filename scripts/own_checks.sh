@@ -34,7 +34,7 @@ check() {
 # so the clock report reads that SPEF, as the planted clock fault of the
 # sign-off does.
 flow=$(dirname "$database")
-spef=$flow/eco2.spef
+spef=$flow/eco3.spef
 
 check occ_pulses   scripts/occ_sim.sh "$database"
 check xprop        scripts/xprop_sim.sh "$database"
