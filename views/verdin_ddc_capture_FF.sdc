@@ -74,23 +74,23 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_front.u_mac.g_tap[0].g_lane[0].product_sum[18]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_split.nsin_code[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 169.6870 ps late and 147.4716 ps early at FF.
-set_input_delay -clock adc_clk -max 599.6870  [get_ports {adc_data* adc_frame}]  ;# 430 + 169.6870
-set_input_delay -clock adc_clk -min 207.4716  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.4716
+# 169.6094 ps late and 147.4117 ps early at FF.
+set_input_delay -clock adc_clk -max 599.6094  [get_ports {adc_data* adc_frame}]  ;# 430 + 169.6094
+set_input_delay -clock adc_clk -min 207.4117  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.4117
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.d0_i[3]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[100]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 175.0740 ps late and 151.9390 ps early at FF.
-set_input_delay  -clock dmd_clk -max 675.0740  [get_ports out_ready]  ;# 500 + 175.0740
-set_input_delay  -clock dmd_clk -min 151.9390  [get_ports out_ready]  ;# 0 + 151.9390
-set_output_delay -clock dmd_clk -max 324.9260  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 175.0740
-set_output_delay -clock dmd_clk -min -151.9390 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 151.9390
+# 176.0876 ps late and 150.7431 ps early at FF.
+set_input_delay  -clock dmd_clk -max 676.0876  [get_ports out_ready]  ;# 500 + 176.0876
+set_input_delay  -clock dmd_clk -min 150.7431  [get_ports out_ready]  ;# 0 + 150.7431
+set_output_delay -clock dmd_clk -max 323.9124  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 176.0876
+set_output_delay -clock dmd_clk -min -150.7431 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 150.7431
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
@@ -98,13 +98,13 @@ set_output_delay -clock dmd_clk -min -151.9390 [get_ports {out_valid out_i* out_
 
 # scan_clk budgets count from u_regs.coef_waddr[3]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 155.8609 ps late and 134.5174 ps early at FF.
+# 156.2710 ps late and 134.8930 ps early at FF.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4155.8609 $scan_inputs  ;# 4000 + 155.8609
-set_input_delay  -clock scan_clk -min 134.5174  $scan_inputs  ;# 0 + 134.5174
-set_output_delay -clock scan_clk -max 3844.1391 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 155.8609
-set_output_delay -clock scan_clk -min -134.5174 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 134.5174
+set_input_delay  -clock scan_clk -max 4156.2710 $scan_inputs  ;# 4000 + 156.2710
+set_input_delay  -clock scan_clk -min 134.8930  $scan_inputs  ;# 0 + 134.8930
+set_output_delay -clock scan_clk -max 3843.7290 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 156.2710
+set_output_delay -clock scan_clk -min -134.8930 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 134.8930
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

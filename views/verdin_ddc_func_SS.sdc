@@ -73,23 +73,23 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s2_lane1.out_im[10]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s4.u_rotate.rot_im[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 258.9443 ps late and 222.3959 ps early at SS.
-set_input_delay -clock adc_clk -max 688.9443  [get_ports {adc_data* adc_frame}]  ;# 430 + 258.9443
-set_input_delay -clock adc_clk -min 282.3959  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.3959
+# 258.8320 ps late and 222.2751 ps early at SS.
+set_input_delay -clock adc_clk -max 688.8320  [get_ports {adc_data* adc_frame}]  ;# 430 + 258.8320
+set_input_delay -clock adc_clk -min 282.2751  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.2751
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[4].odd_line[65]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_farrow.first_sum[39]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 270.4060 ps late and 229.5232 ps early at SS.
-set_input_delay  -clock dmd_clk -max 770.4060  [get_ports out_ready]  ;# 500 + 270.4060
-set_input_delay  -clock dmd_clk -min 229.5232  [get_ports out_ready]  ;# 0 + 229.5232
-set_output_delay -clock dmd_clk -max 229.5940  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 270.4060
-set_output_delay -clock dmd_clk -min -229.5232 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 229.5232
+# 268.4173 ps late and 231.1703 ps early at SS.
+set_input_delay  -clock dmd_clk -max 768.4173  [get_ports out_ready]  ;# 500 + 268.4173
+set_input_delay  -clock dmd_clk -min 231.1703  [get_ports out_ready]  ;# 0 + 231.1703
+set_output_delay -clock dmd_clk -max 231.5827  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 268.4173
+set_output_delay -clock dmd_clk -min -231.1703 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 231.1703
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
@@ -98,12 +98,12 @@ set_output_delay -clock dmd_clk -min -229.5232 [get_ports {out_valid out_i* out_
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
 # hclk budgets count from u_regs.error_first$_SDFF_PP0_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 162.1809 ps late and 136.1747 ps early at SS.
+# 162.5544 ps late and 136.5206 ps early at SS.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1962.1809 $north_inputs  ;# 1800 + 162.1809
-set_input_delay  -clock hclk -min 136.1747  $north_inputs  ;# 0 + 136.1747
-set_output_delay -clock hclk -max 1637.8191 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.1809
-set_output_delay -clock hclk -min -136.1747 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.1747
+set_input_delay  -clock hclk -max 1962.5544 $north_inputs  ;# 1800 + 162.5544
+set_input_delay  -clock hclk -min 136.5206  $north_inputs  ;# 0 + 136.5206
+set_output_delay -clock hclk -max 1637.4456 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.5544
+set_output_delay -clock hclk -min -136.5206 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.5206
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

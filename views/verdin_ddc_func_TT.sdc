@@ -73,23 +73,23 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[1].product_carry[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[3].g_lane[1].product[10]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 200.3335 ps late and 173.1658 ps early at TT.
-set_input_delay -clock adc_clk -max 630.3335  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.3335
-set_input_delay -clock adc_clk -min 233.1658  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.1658
+# 200.2354 ps late and 173.0885 ps early at TT.
+set_input_delay -clock adc_clk -max 630.2354  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.2354
+set_input_delay -clock adc_clk -min 233.0885  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.0885
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[2].odd_line[78]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[144]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 208.1247 ps late and 177.6182 ps early at TT.
-set_input_delay  -clock dmd_clk -max 708.1247  [get_ports out_ready]  ;# 500 + 208.1247
-set_input_delay  -clock dmd_clk -min 177.6182  [get_ports out_ready]  ;# 0 + 177.6182
-set_output_delay -clock dmd_clk -max 291.8753  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1247
-set_output_delay -clock dmd_clk -min -177.6182 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.6182
+# 208.1902 ps late and 177.3116 ps early at TT.
+set_input_delay  -clock dmd_clk -max 708.1902  [get_ports out_ready]  ;# 500 + 208.1902
+set_input_delay  -clock dmd_clk -min 177.3116  [get_ports out_ready]  ;# 0 + 177.3116
+set_output_delay -clock dmd_clk -max 291.8098  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1902
+set_output_delay -clock dmd_clk -min -177.3116 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.3116
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
@@ -98,12 +98,12 @@ set_output_delay -clock dmd_clk -min -177.6182 [get_ports {out_valid out_i* out_
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
 # hclk budgets count from u_regs.phase_addr[9]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 122.8203 ps late and 103.9075 ps early at TT.
+# 123.0632 ps late and 104.1333 ps early at TT.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1922.8203 $north_inputs  ;# 1800 + 122.8203
-set_input_delay  -clock hclk -min 103.9075  $north_inputs  ;# 0 + 103.9075
-set_output_delay -clock hclk -max 1677.1797 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 122.8203
-set_output_delay -clock hclk -min -103.9075 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 103.9075
+set_input_delay  -clock hclk -max 1923.0632 $north_inputs  ;# 1800 + 123.0632
+set_input_delay  -clock hclk -min 104.1333  $north_inputs  ;# 0 + 104.1333
+set_output_delay -clock hclk -max 1676.9368 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 123.0632
+set_output_delay -clock hclk -min -104.1333 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 104.1333
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

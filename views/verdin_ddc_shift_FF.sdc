@@ -79,17 +79,17 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # Every port on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_lane.u_halfband.g_context[4].odd_line[5]$_DFF_P_/CLK,
+# scan_clk budgets count from u_fft.bin_5[7]$_DFFE_PP_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 223.7949 ps late and 192.3920 ps early at FF.
+# 222.6888 ps late and 193.0400 ps early at FF.
 set scan_inputs [get_ports {hclk adc_data* adc_frame out_ready
                             hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
 set scan_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4223.7949 $scan_inputs  ;# 4000 + 223.7949
-set_input_delay  -clock scan_clk -min 192.3920  $scan_inputs  ;# 0 + 192.3920
-set_output_delay -clock scan_clk -max 3776.2051 $scan_outputs  ;# 4000 - 223.7949
-set_output_delay -clock scan_clk -min -192.3920 $scan_outputs  ;# 0 - 192.3920
+set_input_delay  -clock scan_clk -max 4222.6888 $scan_inputs  ;# 4000 + 222.6888
+set_input_delay  -clock scan_clk -min 193.0400  $scan_inputs  ;# 0 + 193.0400
+set_output_delay -clock scan_clk -max 3777.3112 $scan_outputs  ;# 4000 - 222.6888
+set_output_delay -clock scan_clk -min -193.0400 $scan_outputs  ;# 0 - 193.0400
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs
