@@ -16,9 +16,10 @@ specification, the reference model and the units, and rows DR-23 and DR-24
 from reading the register transfer and slice buffer RTL against stopped
 clocks; unit benches showed both failing before they were fixed. Rows DR-25
 to DR-28 come from reviewing the signed-off route-5 layout and its build,
-rows DR-29 to DR-31 from reviewing release 1.0 (route-8), and the rows after
-them from a review of the clock plan of release 1.1. The table
-gives each finding with its severity, the fix that the specification now
+rows DR-29 to DR-31 from reviewing release 1.0 (route-8), and rows DR-32 to
+DR-38 from a review of the clock plan of release 1.1. Row DR-39 comes from
+the sign-off of route-11, the first clean-checkout build of that plan. The
+table gives each finding with its severity, the fix that the specification now
 carries, and the test or run that covers it.
 
 .. table:: Review findings
@@ -161,6 +162,13 @@ carries, and the test or run that covers it.
                     lost at detailed route where the records show 11.4
                     to 12.5 ps, and called +20 ps and +15 ps sign-off
                     limits, which the lock does not hold.
+   DR-39  medium    Section 10.1 expected capture's hold at FF within    A third ECO stage times the capture constraints at   sign-off of run route-12, hold at FF in
+                    0.9 ps of the flow's, but the flow times the north   both corners on the routed design and repairs hold   capture
+                    inputs in the test modes from the mean scan_clk      to the flow's margin (specification section 10.1).
+                    arrival of every register and the capture
+                    constraints from the hclk tree's: route-11 signed
+                    off at +12.9 ps (``hwdata[0]`` to coefficient file
+                    2) where the flow read +15.9 ps.
    =====  ========  ===================================================  ===================================================  ==============================================
 
 One finding of the first review was rejected as stated. It proposed a

@@ -19,11 +19,11 @@ specified in Verdin-DDC Channelizer and Down-Converter (the block
 specification), and the ports and registers in Verdin-DDC Ports and
 Registers.
 
-Every measured figure in these notes comes from run route-8, whose final
-database passed the whole sign-off. Route-8 repeats the layout of route-7,
-and the tables written from the two builds are identical. The figure tables are written by
+Every measured figure in these notes comes from run route-12, the layout
+of release 1.1, whose final database passed the whole sign-off, unless a
+sentence names another run. The figure tables are written by
 ``scripts/integration_tables.tcl`` from a final database, the parasitics that
-its ECO stage extracted and the report of a sign-off run on the same
+its last ECO stage extracted and the report of a sign-off run on the same
 database. The script refuses a sign-off report whose input database has
 another SHA-256, and it fails when the clock report fails or a chain of the
 scan stage's list cannot be traced in the database. The tables are made
@@ -100,7 +100,7 @@ slack than the mode constraints, and the east and north outputs up to
 -----------
 
 The block is a rectangle with its long side west to east. The outline of
-route-8 is given below.
+route-12 is given below.
 
 .. table:: Outline
 
@@ -125,7 +125,7 @@ die's lower left corner, along y on the west and east edges and along x on
 the north and south edges. The bits of a bus are interleaved with their
 neighbours as the pin placer left them, so the order along an edge is taken
 from ``verdin_ddc.lef``. A bus whose bits lie more than 10 um apart is shown
-in two rows. The pins of route-8 are given below.
+in two rows. The pins of route-12 are given below.
 
 .. table:: Signal pins by edge
 
@@ -196,8 +196,8 @@ timed in an OpenSTA session of its own.
 
 SS is held to the specification's limits, 350 ps of insertion for
 ``adc_clk`` and ``dmd_clk`` in every mode and 80 ps of skew in each domain,
-and route-8 meets both. TT and FF carry no limit and are given for balancing
-the converter and demodulator trees. The insertion delay of route-8 is given
+and route-12 meets both. TT and FF carry no limit and are given for balancing
+the converter and demodulator trees. The insertion delay of route-12 is given
 below as the earliest and latest pin of each group.
 
 .. table:: Clock insertion delay, port to clock pin, min to max (ps)
@@ -205,21 +205,21 @@ below as the earliest and latest pin of each group.
    =======  ========  =======  ====  ==============  ==============  ==============
    Mode     Clock     Domain   Pins  SS              TT              FF
    =======  ========  =======  ====  ==============  ==============  ==============
-   func     adc_clk   adc      5393  223.5 to 276.0  164.7 to 208.8  133.6 to 174.1
-   func     adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
-   func     dmd_clk   dmd      6050  284.1 to 338.9  211.0 to 256.0  171.0 to 212.1
-   func     dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
-   func     hclk      hclk     170   158.9 to 208.2  118.4 to 159.2  97.5 to 133.0
-   shift    adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
-   shift    dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
-   shift    scan_clk  adc      5393  298.9 to 351.4  223.4 to 267.4  183.4 to 223.8
-   shift    scan_clk  dmd      6050  344.2 to 398.9  259.0 to 304.1  212.4 to 253.5
-   shift    scan_clk  hclk     170   197.6 to 246.8  149.2 to 190.0  124.4 to 159.9
-   capture  adc_clk   adc      5393  223.5 to 276.0  164.7 to 208.8  133.6 to 174.1
-   capture  adc_clk   occ_adc  9     26.5 to 26.6    19.5 to 19.6    16.1 to 16.2
-   capture  dmd_clk   dmd      6050  284.1 to 338.9  211.0 to 256.0  171.0 to 212.1
-   capture  dmd_clk   occ_dmd  9     27.5 to 27.6    20.1 to 20.2    16.6 to 16.8
-   capture  scan_clk  hclk     170   197.6 to 246.8  149.2 to 190.0  123.5 to 159.1
+   func     adc_clk   adc      5393  216.1 to 269.7  166.5 to 210.7  139.7 to 180.3
+   func     adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
+   func     dmd_clk   dmd      6050  244.5 to 290.2  186.8 to 224.0  155.9 to 189.7
+   func     dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
+   func     hclk      hclk     170   153.2 to 190.3  115.2 to 146.7  94.7 to 123.4
+   shift    adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
+   shift    dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
+   shift    scan_clk  adc      5393  298.5 to 352.1  228.7 to 272.9  192.1 to 232.7
+   shift    scan_clk  dmd      6050  320.4 to 366.1  245.4 to 282.6  205.5 to 239.3
+   shift    scan_clk  hclk     170   237.6 to 274.8  179.7 to 211.2  149.3 to 178.0
+   capture  adc_clk   adc      5393  216.1 to 269.7  166.5 to 210.7  139.7 to 180.3
+   capture  adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
+   capture  dmd_clk   dmd      6050  244.5 to 290.2  186.8 to 224.0  155.9 to 189.7
+   capture  dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
+   capture  scan_clk  hclk     170   237.6 to 274.8  179.7 to 211.2  148.4 to 177.2
    =======  ========  =======  ====  ==============  ==============  ==============
 
 In shift, ``scan_clk`` reaches all three domains through the scan gate of
@@ -234,7 +234,7 @@ figures by the difference in its delay and output slew.
 Every port budget counts from the mean clock arrival at the registers on the
 block's port paths, at each corner. A chip register that talks to a port of
 the block is balanced when its clock edge comes this long after the edge at
-the block's clock pin. The mean arrivals of the route-8 sign-off are given
+the block's clock pin. The mean arrivals of the route-12 sign-off are given
 below for the clocks that the budgets of each mode name.
 
 .. table:: Mean clock arrival at the port registers (ps)
@@ -242,13 +242,13 @@ below for the clocks that the budgets of each mode name.
    =======  ========  =====  =====  =====
    Mode     Clock     SS     TT     FF
    =======  ========  =====  =====  =====
-   func     adc_clk   242.3  181.3  149.1
-   func     dmd_clk   296.5  221.5  181.7
-   func     hclk      153.7  115.9  96.8
-   shift    scan_clk  333.0  251.4  208.1
-   capture  adc_clk   242.3  181.3  149.1
-   capture  dmd_clk   296.5  221.5  181.7
-   capture  scan_clk  189.1  144.3  121.2
+   func     adc_clk   240.6  186.7  158.5
+   func     dmd_clk   249.8  192.8  163.4
+   func     hclk      149.5  113.6  95.0
+   shift    scan_clk  318.6  245.6  207.9
+   capture  adc_clk   240.6  186.7  158.5
+   capture  dmd_clk   249.8  192.8  163.4
+   capture  scan_clk  228.4  174.0  145.6
    =======  ========  =====  =====  =====
 
 4 Port Budgets
@@ -310,7 +310,7 @@ their clocks. Inside the block each reaches its synchronizer within 800 ps.
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps over the M6
 straps. The M7 straps are the supply pins, so the chip lands its contacts on
 them from M8. A VSS strap and its VDD neighbour are 0.48 um apart. The supply
-pins of route-8 are given below.
+pins of route-12 are given below.
 
 .. table:: Supply pins
 
@@ -324,7 +324,7 @@ pins of route-8 are given below.
 5.2 Static IR drop
 ------------------
 
-The route-8 sign-off computed the static drop at SS and 0.63 V in func,
+The route-12 sign-off computed the static drop at SS and 0.63 V in func,
 with the power of the bench's workload run and with ideal supplies on the
 block's 20 straps of each rail. The power of that run is given below. The
 register files take most of it, and their figure rests on the kit's
@@ -335,10 +335,10 @@ typical-only view, so it is an estimate.
    ================  ================
    Item              Value
    ================  ================
-   total             123.5 mW
+   total             124.0 mW
    register files    91.2 mW
    leakage           2.8 mW
-   current from VDD  196 mA at 0.63 V
+   current from VDD  197 mA at 0.63 V
    ================  ================
 
 The requirements allow 3% static drop per rail, and in a hierarchy that
@@ -414,7 +414,7 @@ The eight chains are stitched by location inside their clock domains. Every
 link runs from a flop's QN to the next flop's SI, so the data is inverted at
 each flop. Reset synchronizers, OCC control flops and synchronizer first
 stages are on no chain. The full order is in ``verdin_ddc.v``. The chains of
-route-8 are given below, each traced from its scan input to its scan output.
+route-12 are given below, each traced from its scan input to its scan output.
 
 .. table:: Scan chains
 
@@ -441,7 +441,7 @@ as empty cells under their master names, and the block's DRC and LVS took
 them as black boxes. The chip must bring a layout of both masters that
 matches their LEF and merge it into these cells before its own DRC and LVS.
 Timing through them uses the typical view with a 10% derate, so every margin
-that rests on them is an estimate. The placements of route-8 are given below.
+that rests on them is an estimate. The placements of route-12 are given below.
 
 .. table:: Register files
 
@@ -470,7 +470,7 @@ that rests on them is an estimate. The placements of route-8 are given below.
 8.1 Margins
 -----------
 
-The worst slack of the route-8 sign-off, with extracted parasitics and 5%
+The worst slack of the route-12 sign-off, with extracted parasitics and 5%
 OCV, is given below in ps.
 
 .. table:: Worst slack, extracted parasitics, 5% OCV (ps)
@@ -478,32 +478,29 @@ OCV, is given below in ps.
    =======  ========  ========  ========  =======  =======  =======
    Mode     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    =======  ========  ========  ========  =======  =======  =======
-   func     +10.3     +202.9    +272.7    +22.5    +15.1    +10.0
-   shift    +372.9    +541.0    +629.7    +22.5    +15.1    +10.0
-   capture  +10.3     +202.9    +272.7    +22.5    +15.1    +9.1
+   func     +22.5     +191.4    +259.1    +41.0    +25.5    +16.0
+   shift    +391.0    +545.7    +628.8    +41.0    +25.5    +16.0
+   capture  +22.5     +191.4    +259.1    +41.0    +25.5    +16.0
    =======  ========  ========  ========  =======  =======  =======
 
-In route-8, setup at SS has 10.3 ps on the NCO frequency-word path of
-``dmd_clk``. Hold at FF has 10.0 ps at the history files' write data in
-func and 9.1 ps at the bus write data of coefficient file 2 in capture, and
-those figures rest on the register files' typical view. A chip top that
-times the block flat, with its own parasitics across the boundary, should
-allow for hold inside the block 4 to 6 ps worse than these figures, which
-leaves about 3 to 6 ps, so a flat run must be checked there before sign-off
-of the chip.
+In route-12, setup at SS has 22.5 ps on the NCO frequency-word path of
+``dmd_clk``. Hold at FF has 16.0 ps at the history files' write data in
+every mode, and that figure rests on the register files' typical view. A
+chip top that times the block flat, with its own parasitics across the
+boundary, should allow for hold inside the block 4 to 6 ps worse than
+these figures, which leaves about 10 ps, so a flat run must still be
+checked there before sign-off of the chip.
 
 8.2 Open items
 --------------
 
-The items below were open when route-8 was signed off.
+The items below were open when route-12 was signed off.
 
-* The farthest history files cannot reach the planned 40 ps clock lead over
-  the median adc flop. They arrive up to 14 ps after it, inside the skew
-  limit, and the coefficient files' hclk write clocks 22 to 31 ps after the
-  median hclk flop.
-* The clock slew at ``u_regs.coef_wen[0]`` is 57.2 ps at TT against 60 ps,
-  and the dmd_clk insertion delay 338.9 ps against 350 ps.
+* The register files do not all reach the planned 40 ps clock lead over the
+  median flop of their domain. The adc_clk file pins lead by 22.1 to
+  43.4 ps, the two dmd_clk read pins by 18.5 and 25.2 ps, and the
+  coefficient files' hclk write clocks lie between 27.1 ps after and 2.6 ps
+  ahead of the median hclk flop, as the block specification plans.
 * Booth recoding and carry-save rows are written out separately in five RTL
   files, where a shared recoder would serve all of them. It is an RTL change
   after freeze and was not made. It has no effect at the boundary.
-* The setup margin at SS and the hold margin at FF are small (section 8.1).

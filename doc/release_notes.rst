@@ -1,74 +1,99 @@
 .. ===========================================================================
-.. release_notes.rst   Verdin-DDC release 1.0 and its views
+.. release_notes.rst   Verdin-DDC release 1.1 and its views
 .. ===========================================================================
 
 =============================
-Verdin-DDC Release 1.0 Notes
+Verdin-DDC Release 1.1 Notes
 =============================
 
 1 Release
 =========
 
-Release 1.0 hands off the layout of run route-8: the RTL frozen at commit
-a8d14a6, built in the frozen outline by ``make signoff`` in a fresh clone
-of commit e0bca6d with an empty ``build/`` and an empty HOME, and signed
-off there, under the release bars as well. Its layout is the same as that
-of route-7, an earlier build of the same design. The run and its figures
-are recorded in ``runs/route-8.rst`` and ``runs/signoff.csv``, and the
-notes for chip integration are in ``doc/integration.rst``.
+Release 1.1 hands off the layout of run route-12: the RTL frozen at commit
+a8d14a6, built in the frozen outline at commit 3e0ab9d in a fresh clone
+of commit 3d05efb with an empty ``build/`` and an empty HOME (only the
+third ECO stage, fill and stream ran again after 3d05efb), and signed off
+by ``make signoff`` at commit 7acaef2, which adds the views that the build
+wrote. The
+release run under the release bars passed on the same build. The run and
+its figures are recorded in ``runs/route-12.rst`` and ``runs/signoff.csv``,
+and the notes for chip integration are in ``doc/integration.rst``.
+
+Against release 1.0 (run route-8, commit e0bca6d), release 1.1 builds the
+whole clock plan in the tree stage, repairs to wider margins and once more
+in capture mode, and hands off one standalone SDC per mode and corner in
+place of one per mode. The ports, the outline, the pins and the RTL are
+unchanged.
+
+.. table:: Release 1.1 against release 1.0
+
+   ======================================  ========================  ========================
+   Figure                                  Release 1.0               Release 1.1
+   ======================================  ========================  ========================
+   run                                     route-8                   route-12
+   setup at SS, func and capture           +10.3 ps                  +22.5 ps
+   hold at FF, worst mode                  +9.1 ps                   +16.0 ps
+   clock slew at TT                        57.2 ps                   38.6 ps
+   adc_clk insertion at SS                 276.0 ps                  269.7 ps
+   dmd_clk insertion at SS                 338.9 ps                  290.2 ps
+   skew adc / dmd / hclk at SS             52.5 / 54.7 / 49.3 ps     53.6 / 45.7 / 37.2 ps
+   standalone SDCs                         one per mode, SS offsets  one per mode and corner
+   placed cells                            81,817                    86,191
+   ======================================  ========================  ========================
 
 2 Views
 =======
 
 The table below lists the views as ``make views`` built them from the final
-database of route-8. The text views (LEF, Liberty, SDC) are also committed in
-``views/``, and every sign-off compares them with rebuilt ones. The SPEF
+database of route-12. The text views (LEF, Liberty, SDC) are also committed
+in ``views/``, and every sign-off compares them with rebuilt ones. The SPEF
 files carry the date of their extraction and the GDS the date of its
 stream, so their checksums change from one build to the next while their
 content does not. The platform has one extraction corner, so the three SPEF
 files hold the same parasitics. The table was written by
 ``scripts/release_notes.py``.
 
-The commits after e0bca6d change the view scripts only in how the two
-model writers share their constraints. The 18 models that they wrote
-again, from route-7's database and from route-8's own build, are
-byte-identical to these.
-
-Views built by ``make views`` at commit e0bca6d.
+Views built by ``make views`` at commit 3e0ab9d.
 
 .. table:: Views of the release
 
    ==================  ===================================  ===========  ================================================================
    View                File                                 Bytes        SHA-256
    ==================  ===================================  ===========  ================================================================
-   layout              ``verdin_ddc.gds``                   132,128,040  c3bbd3134850a0a1808ad4703962004ddb04641033c31643d99d6fc278f5f238
+   layout              ``verdin_ddc.gds``                   131,904,860  a91c45442739038ca3b2a8299adea39e9362af40b2a055ce20b6a2399b8859b1
    abstract            ``verdin_ddc.lef``                   30,212       96d546c8343d604834de2c9660450bed2857e6967ff6639a3b561f9cadac9aa1
-   netlist             ``verdin_ddc.v``                     15,972,731   c550acbc9e7fa8f1198180c27c6559dbeb8b5787f8881ddf7147a999178cd397
-   physical netlist    ``verdin_ddc_physical.v``            33,651,678   2bfece5cae9fc0f0d5643f7bc1dd18b67668bb7edda8ac14a0636d4d15a11867
-   parasitics          ``verdin_ddc_SS.spef``               121,826,001  740d90c1b4f79cc746568155f5e7a767c750b3d280177aa7320a93173fc661af
-   parasitics          ``verdin_ddc_TT.spef``               121,826,001  740d90c1b4f79cc746568155f5e7a767c750b3d280177aa7320a93173fc661af
-   parasitics          ``verdin_ddc_FF.spef``               121,826,001  740d90c1b4f79cc746568155f5e7a767c750b3d280177aa7320a93173fc661af
-   constraints         ``verdin_ddc_func.sdc``              13,021       c5b238d8c03194517860ff373ce8fb58c57019282fc9da942d867f74aa53291b
-   constraints         ``verdin_ddc_shift.sdc``             11,404       2d718596bc567dcea22af4d26fc56e77a90d45702342734da65dafdce0151b6a
-   constraints         ``verdin_ddc_capture.sdc``           12,474       ea8ea2ed42dde5377e1c76dbda20587df7760b8e8a084cf8c49effca09b4deac
-   timing model        ``verdin_ddc_func_SS.lib``           118,047      d26f76d12672b744926ffb9d1d82a0a2217f876dd5eba65d31ef070594beb958
-   early timing model  ``verdin_ddc_func_SS_early.lib``     118,061      454b40bed2abdb9bbeae6cbbb19352457a723281a5733f84c8666053ed15c9f7
-   timing model        ``verdin_ddc_func_TT.lib``           117,846      6f9fab7786e9cb9840a5a03660fb9a93584402bb21be64c3c2a0b3e0b82be499
-   early timing model  ``verdin_ddc_func_TT_early.lib``     117,858      ba5772b322f317b3e3237106143f608037dc844deb6f4d201b0d6f134106f1df
-   timing model        ``verdin_ddc_func_FF.lib``           117,753      130cc87111e79b4fbaa8fd89e3f596dce912e8c54740818d49290a4b8512725d
-   early timing model  ``verdin_ddc_func_FF_early.lib``     117,767      2f5388bfb74b451b5405cdc5bedd351c44d358416ddcf90167d76897188d27b5
-   timing model        ``verdin_ddc_shift_SS.lib``          141,225      2223d39312818ecb1260f8b8d1cddbb21979d34234c45f8ec7e2aba678564526
-   early timing model  ``verdin_ddc_shift_SS_early.lib``    141,239      1e70ed88fef2baca29b460b3ad2a5baec3e3d611be36f514b61616df83521417
-   timing model        ``verdin_ddc_shift_TT.lib``          141,106      0ccb4bb4baa744990c7228501d8ef15dba4ee943f63dce5717cbaad2852dfb15
-   early timing model  ``verdin_ddc_shift_TT_early.lib``    141,118      3c8c79ec00c3d6365c51abe967b2615f6ddfbef0d4c654344732d6275c5ef15c
-   timing model        ``verdin_ddc_shift_FF.lib``          140,996      fe4cb23388c87c7ec73591d5e659c0bcb6074e9eab87d595e3a14f53cc3f86b3
-   early timing model  ``verdin_ddc_shift_FF_early.lib``    141,010      16cd6b8884a857c9fe2144d59b45fa5820fae6962ceeeb7060664bd9ff7d9f43
-   timing model        ``verdin_ddc_capture_SS.lib``        118,535      c7481f4321eb1ccdc4248d47d9f752943c1d81cdf576b34269b61c3ec1522747
-   early timing model  ``verdin_ddc_capture_SS_early.lib``  118,549      ac04a2a6add51207edcf8473bee17e754323dcf7b1c221c30954db3bd76ee6b9
-   timing model        ``verdin_ddc_capture_TT.lib``        118,415      710cf3c339d35295c97271ace37a01031b0b3bf95ba5a2609dd7c8220847c767
-   early timing model  ``verdin_ddc_capture_TT_early.lib``  118,427      efd230305ecbc4fd3034c14a024c26aabad4d69cb50af55ac749469a3073bea6
-   timing model        ``verdin_ddc_capture_FF.lib``        118,328      7e080e231a7d8fb073694008a6acdaf15c365503b2469cc9ac4d8936e5a0f4eb
-   early timing model  ``verdin_ddc_capture_FF_early.lib``  118,342      b9347fd31779f7467ee8ed1bc0c6a0fcd4b07bb673d8cbbc4683f5a8e92159c4
+   netlist             ``verdin_ddc.v``                     16,327,535   e91dab7f172b23a72706c1501a3d31919552d8c5452c77e1d07c366d847b83ea
+   physical netlist    ``verdin_ddc_physical.v``            33,414,396   39eed0872952aa82a1dbb16964f6524b8baa56defe1346251859f446def0684c
+   parasitics          ``verdin_ddc_SS.spef``               121,755,419  1624b7c8c05ab0597a50a937281c27dba7e77f762409b52952feef94eca724ec
+   parasitics          ``verdin_ddc_TT.spef``               121,755,419  1624b7c8c05ab0597a50a937281c27dba7e77f762409b52952feef94eca724ec
+   parasitics          ``verdin_ddc_FF.spef``               121,755,419  1624b7c8c05ab0597a50a937281c27dba7e77f762409b52952feef94eca724ec
+   constraints         ``verdin_ddc_func_SS.sdc``           12,958       d078fe3567ce943277f8099d2e28e026716b91584d49138bb1503ef9f8d340bd
+   constraints         ``verdin_ddc_func_TT.sdc``           12,989       9e58dd48e3b5c65dfd0bd13a387e736e27c4996133e50b2ce83c106f1eece5cf
+   constraints         ``verdin_ddc_func_FF.sdc``           12,969       822294810e131409b55d34d67bcaf180c588cc1353fd848e7a4abd5e4c0737a3
+   constraints         ``verdin_ddc_shift_SS.sdc``          11,350       56fd3471260c4cf1b952197a7fe1e2be32358583aabf0d6c8e9e237057de255c
+   constraints         ``verdin_ddc_shift_TT.sdc``          11,372       88d4acaa83847556d2ea24ac2dfc27ef171ddce65eea1cff0ecf723addf8ba6c
+   constraints         ``verdin_ddc_shift_FF.sdc``          11,345       69861e415cd5b1652f4aff7cc6771f0fc54a200cf022cb4a15fba27c0c0d9aeb
+   constraints         ``verdin_ddc_capture_SS.sdc``        12,411       a90f02368be1de12acc184c4ce542e552130876c11736ba8aa18c63fcad7c167
+   constraints         ``verdin_ddc_capture_TT.sdc``        12,442       b1bc84c7ae243171b615c40a65e4f11f4287e844bf4d86499aec8a481b225e47
+   constraints         ``verdin_ddc_capture_FF.sdc``        12,425       8e20569d9e6ae6e8a08f26e402f46d74ceca502466211fb278a2b66c7ac523cb
+   timing model        ``verdin_ddc_func_SS.lib``           117,983      ee7558cdb4430d0b8e3656891684cb7e4573cb3b21065e3617e51819d566aa35
+   early timing model  ``verdin_ddc_func_SS_early.lib``     117,997      c246ba225a289c00f82c205f28d247dc359589e59fb008147711c89df38e9bf3
+   timing model        ``verdin_ddc_func_TT.lib``           117,810      a274c1ef62e9b704985a726d8dc895523913ba371fc3622a105454a71e79dc05
+   early timing model  ``verdin_ddc_func_TT_early.lib``     117,823      b06ac35960486b71531d7e2adf7b630817674d0696e67eb406e0e643fa742855
+   timing model        ``verdin_ddc_func_FF.lib``           117,722      2a5626627157f14c575b0da7567ae29a3b2e48ebd3b5a6a2e1ee16710d745549
+   early timing model  ``verdin_ddc_func_FF_early.lib``     117,736      72f031cd49cbe1a426a621d9fa9147bb64c6b57efe1eaead47916d4e2b24466c
+   timing model        ``verdin_ddc_shift_SS.lib``          141,188      438d41c628c68751da3634954b680e70e86ad1d71da0428371aecb82f0e97353
+   early timing model  ``verdin_ddc_shift_SS_early.lib``    141,202      281330768b13cd88404b85e3cbc0dfe64b8f82ecc18a02fa406de8eb60a61a2a
+   timing model        ``verdin_ddc_shift_TT.lib``          141,030      712dee06ed6c173226beff45364d2cd1134a5dc47bd728d7a4488ea00f954d9e
+   early timing model  ``verdin_ddc_shift_TT_early.lib``    141,043      0180fa0bc37c107b8a3f9c27da0c2ea0b828beb0022221982a1f72a8d4dae8a9
+   timing model        ``verdin_ddc_shift_FF.lib``          140,940      ae3d6fd3e5dca419d6f168f53dac67ee5d110c6a5ee6499bc218d19d597c3cea
+   early timing model  ``verdin_ddc_shift_FF_early.lib``    140,954      dc8f68a51f9792072e895d71642ae4c0cf41fcbde8b6c886a96b2d4617532777
+   timing model        ``verdin_ddc_capture_SS.lib``        118,509      02913130f5421626259bdcfeb545627735a08f13cfd1e09ba6f5d3abd970c678
+   early timing model  ``verdin_ddc_capture_SS_early.lib``  118,523      369187d68a33b65a9a8b8cfeadc731b1c0a01b9d2d70938ef981959953d78e80
+   timing model        ``verdin_ddc_capture_TT.lib``        118,376      b0455fb7705256f09525c92ab27dab952ddd4e212219688dfbc00402ce29ec92
+   early timing model  ``verdin_ddc_capture_TT_early.lib``  118,389      682bfdfb4c1130c0555f408ae6e8fa3742f744c621bbf14cf558b6b4d1f70ef4
+   timing model        ``verdin_ddc_capture_FF.lib``        118,316      3e000142c334dcad896ed725189dd1abedeecc75d4b9971179e5da722a282610
+   early timing model  ``verdin_ddc_capture_FF_early.lib``  118,330      40b876fa3570610a4d9b777a144c2693099ad6ec72f048decb003a9c546bbb3b
    ==================  ===================================  ===========  ================================================================
 
 3 Not in the views

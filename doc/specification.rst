@@ -727,8 +727,13 @@ The flow repairs against the same uncertainty and OCV as the sign-off, plus
 the margins in the table below. After the last ECO's extraction, the
 flow's worst setup at SS and worst hold at FF equalled the sign-off's to
 0.1 ps in func in three runs (route-4, route-5 and route-7). Capture's hold
-at FF came 0.9 ps lower, because the flow times capture's port budgets with
-func's clocks. The flow aims at +20 ps of setup at SS and +15 ps of hold at
+at FF came 0.9 ps lower in those runs and 3.0 ps lower in route-11
+(+12.9 ps at ``hwdata[0]``). The flow's constraints time the north inputs in
+the test modes from the mean scan_clk arrival of every register, while the
+capture constraints take the mean of the hclk tree, so the flow saw those
+paths only through func, whose hclk port lies 44 ps of buffers closer to the
+registers. A third ECO stage therefore times the capture constraints on the
+routed design and repairs hold there to the same margin. The flow aims at +20 ps of setup at SS and +15 ps of hold at
 FF in the sign-off, so that a chip top which times the block flat, where
 hold inside it is expected to read 4 to 6 ps worse, keeps about 10 ps. Each
 margin is that aim plus 2 ps for capture and rounding, and every hold
@@ -741,8 +746,10 @@ and route-7, which the second ECO repairs on extracted wires.
    ======================  ==========  ==========================================
    Margin                  Value       Applied
    ======================  ==========  ==========================================
-   setup                   22 ps       tree, global route and both ECO stages
-   hold                    17 ps       tree, global route and both ECO stages
-   ECO stages              2           the second on the extracted wires of the
-                                       first, when either margin is not met
+   setup                   22 ps       tree, global route and every ECO stage
+   hold                    17 ps       tree, global route and every ECO stage
+   ECO stages              3           the second on the extracted wires of the
+                                       first, when either margin is not met;
+                                       the third in capture, when its hold
+                                       margin is not met
    ======================  ==========  ==========================================

@@ -64,6 +64,16 @@ Each run that decided something has a record here. Figures are at SS
                        insertion 290.2 ps, hclk skew 60.3 ps; sign-off 29
                        passed, rebuilt failed on route-8's views
                        (``route-9.png``)
+   route-10  a7c0b4b   trial to global route: hclk branches aimed at the bank
+                       median, hclk spread 37.0 ps at placement estimates,
+                       setup +21.1 ps (in ``route-9.rst``)
+   route-11  3d05efb   clean-clone build of the clock plan, repeated byte for
+                       byte by a second clone: SIGNOFF PASS and release PASS,
+                       setup +27.1 ps, hold +12.9 ps in capture at FF on
+                       north inputs the flow did not time tight
+   route-12  3e0ab9d   route-11 with the capture-mode hold ECO: SIGNOFF PASS and release
+                       PASS, setup +22.5 ps, hold +16.0 ps, release 1.1
+                       (``final.png``)
    ========  ========  ======================================================
 
 The table below gives the main figures of the runs that reached a routed
@@ -83,4 +93,6 @@ TNS was 0 ps in each, area is cells and macros).
    route-7   sign-off     +10.3      +9.1        0         0           13,642
    route-8   sign-off     +10.3      +9.1        0         0           13,642
    route-9   sign-off     +34.0      +16.4       0         0           14,082
+   route-11  sign-off     +27.1      +12.9       0         0           13,969
+   route-12  sign-off     +22.5      +16.0       0         0           13,973
    ========  ===========  =========  ==========  ========  ==========  =============
