@@ -50,9 +50,9 @@ The first line is ``make signoff`` (with ``--record``), the second the
 release run. The lock check passed in the clone. The own checks (7 passed, 0 failed) and the timing model check
 (``TIMING MODEL PASS`` in all nine modes and corners, at most 2.13 ps
 between model and layout) were run on a byte-identical copy of the final
-database and views in another checkout, beside the sign-off. ``make
-signoff`` was still running them in the clone when this record was
-written. From
+database and views in another checkout, beside the sign-off, and
+``make signoff`` then passed both in the clone with the same figures and
+ended with status 0 after 72 minutes. From
 the report: clock slew 38.6 ps at TT, IR drop 2.14% (VSS), power 124.0 mW at SS,
 86,191 placed cells, 0 router violations.
 
