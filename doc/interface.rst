@@ -113,12 +113,14 @@ responses:
 
 The 32 cycles of the time-out count from the address phase, including any
 wait for the channel to drain, and the first ERROR cycle follows the 32nd
-wait state. A transfer that overlaps a reset of its bank can end OKAY or
-ERROR. A write that ends in ERROR can still have landed when the bank's reset
-had already ended as the request arrived, and a request that was already in
-the synchronizer of a stopped bank clock can be performed when the clock
-restarts. Software therefore reads back a far register after an ERROR when
-its value matters.
+wait state. An acknowledgement that arrives in the 32nd cycle ends the
+transfer OKAY after 32 wait states. A transfer that overlaps a reset of its
+bank can end OKAY or ERROR. The order of such a transfer and the reset is
+free, whatever the response. A write that ends in ERROR can still have landed
+when the bank's reset had already ended as the request arrived, and a request
+that was already in the synchronizer of a stopped bank clock can be performed
+when the clock restarts. Software therefore reads back a far register after
+an ERROR when its value matters.
 
 The reset status of a domain is its internal reset seen through three hclk
 flops, so it is set from at most three hclk cycles after the domain's reset
@@ -134,8 +136,9 @@ shorter than one adc_clk cycle, lasts four adc_clk cycles (3.6 ns).
 ==============
 
 ``haddr[11:0]`` is a byte address of a 32-bit word. Bits not listed read as 0
-and are ignored on write. A write to a read-only register ends OKAY and
-changes nothing.
+and are ignored on write. In the hclk, adc and dmd regions, a word that no
+register table lists is unmapped. A write to a read-only register ends OKAY
+and changes nothing.
 
 .. table:: Address regions
 
@@ -167,7 +170,9 @@ readable.
    =======  ===========  ======  ===========================================
    0xC00    ID           RO      [31:0] 0x56444301
    0xC04    STATUS       RO      [0] adc domain in reset, [1] dmd domain in
-                                 reset, [5:4] active coefficient set
+                                 reset, [5:4] active coefficient set, valid
+                                 while [0] is 0 and new once a COEF_SET
+                                 write has ended OKAY
    =======  ===========  ======  ===========================================
 
 4.3 adc registers
@@ -178,8 +183,11 @@ readable.
    =======  ===========  ======  ==================================================
    Address  Name         Access  Fields
    =======  ===========  ======  ==================================================
-   0xD00    COEF_SET     RW      [1:0] active set, reset 0; a write switches at the
-                                 next frame start and completes after the switch
+   0xD00    COEF_SET     RW      [1:0] active set, reset 0; a write switches the
+                                 set between two frames and completes after the
+                                 switch (frames that end before its address
+                                 phase keep the old set, frames that end after
+                                 it completes use the new one)
    0xD04    SLICE_SEL    RW      [4k+3:4k] bin of context k, reset 0
    0xD08    DROP_COUNT   RO      [15:0] frames dropped since reset, saturating
    =======  ===========  ======  ==================================================
@@ -235,7 +243,9 @@ All dmd registers reset to 0.
    hresetn during an access                             the request is withdrawn; the next access
                                                         to an adc or dmd bank waits until it has
                                                         drained
-   SLICE_SEL write mid-frame                            used from the next frame
+   SLICE_SEL write mid-frame                            used from the first frame whose first bin
+                                                        reaches the selector after the write, about
+                                                        26 ns after that frame's last pair
    CTX_ENABLE set                                       the context starts at its next sync
    ===================================================  ============================================
 

@@ -106,6 +106,9 @@ the other two running.
                             the fabric, timed with the north budget)
    ===========  ==========  ================================================================
 
+The reset synchronizers run on the domain's root clock, so in the test modes
+they count OCC pulses and scan_clk edges.
+
 The two plain flops after each reset synchronizer make assertion synchronous
 as well as release, so every functional flop of a domain sees the reset on the
 same clock edge.
@@ -249,7 +252,9 @@ in Gray code. At the start of each frame the writer checks for three free
 words. If there are fewer, it drops the whole frame, increments
 ``DROP_COUNT`` (16 bits, saturating) and sets the gap bit in the three words
 of the next frame that it writes. The reader therefore always sees whole
-frames in context order.
+frames in context order. Frames that arrive while the buffer is cleared
+(section 6.3) are not written, not counted in ``DROP_COUNT`` and set no gap
+bit.
 
 4.6 Lane scheduling
 -------------------
@@ -259,8 +264,9 @@ order 0 to 5. Slots 2p and 2p+1 take the even and odd halves of slice word p.
 A slot issues only when its slice word is available and the output skid
 buffer (32 entries) has room for every sample that can still be in flight, so
 the lane pipeline never stalls. The lane is at most 24 cycles from issue to
-the skid buffer. A reader that finds a pair index out of order (never in
-normal operation) discards words until the next word with pair index 0.
+the skid buffer. A word with pair index 0 always starts a frame, also when an
+adc reset has cut the frame being read, and a word whose index does not
+follow the word before is discarded.
 
 A context is idle after reset and while its ``CTX_ENABLE`` bit is 0. An idle
 context's slots issue but change no signal state and produce no output. Its
@@ -268,7 +274,8 @@ NCO words, armed bit, counting bit and counter keep their values, so a
 context can be armed before it starts. An enabled idle context starts at its first sync
 (section 4.7): that slot is its first running slot, processed from cleared
 state (phase 0, interval 0, Farrow and halfband history 0, halfband phase 0).
-Clearing ``CTX_ENABLE`` makes the context idle from its next slot.
+Clearing ``CTX_ENABLE`` makes the context idle from its next slot. The bit
+is read at each of the context's slots.
 
 For a running context the slot's sample ``s = (I + jQ)`` (15 bits each) goes
 through the NCO mixer, the Farrow interpolator and the halfband filter below,
