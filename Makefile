@@ -52,20 +52,23 @@ endef
 settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/settings.tcl | sha256sum | cut -c1-64)
 settings_all    = $(shell sha256sum < flow/settings.tcl | cut -c1-64)
 
+# The flow's constraints source the environment and the crossings.
+SDC_FILES        := $(SDC) constraints/environment.sdc constraints/crossings.sdc
+
 SYNTH_INPUTS     := flow/synth.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := $(LIBRARY) flow/floorplan.tcl $(FLOW_OUT)/synth.v $(FLOW_OUT)/synth_modules.txt $(SDC)
+FLOORPLAN_INPUTS := $(LIBRARY) flow/floorplan.tcl $(FLOW_OUT)/synth.v $(FLOW_OUT)/synth_modules.txt $(SDC_FILES)
 PDN_INPUTS       := $(LIBRARY) flow/pdn.tcl $(FLOW_OUT)/floorplan.odb
-PLACE_INPUTS     := $(LIBRARY) flow/place.tcl $(FLOW_OUT)/pdn.odb $(SDC)
-SCAN_INPUTS      := $(LIBRARY) flow/scan_stitch.tcl $(FLOW_OUT)/place.odb $(SDC)
-CTS_INPUTS       := $(LIBRARY) flow/routing.tcl flow/cts.tcl $(FLOW_OUT)/scan.odb $(SDC)
-GRT_INPUTS       := $(LIBRARY) flow/grt.tcl $(FLOW_OUT)/cts.odb $(SDC)
-ROUTE_INPUTS     := $(LIBRARY) flow/routing.tcl flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC)
-ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC)
-ECO2_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco2.tcl $(FLOW_OUT)/eco.odb $(SDC)
-ECO3_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco3.tcl $(FLOW_OUT)/eco2.odb $(SDC) \
-                    constraints/capture.sdc constraints/environment.sdc constraints/crossings.sdc
-FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco3.odb $(SDC)
-FINAL_INPUTS     := $(LIBRARY) flow/final.tcl $(FLOW_OUT)/fill.odb $(SDC)
+PLACE_INPUTS     := $(LIBRARY) flow/place.tcl $(FLOW_OUT)/pdn.odb $(SDC_FILES)
+SCAN_INPUTS      := $(LIBRARY) flow/scan_stitch.tcl $(FLOW_OUT)/place.odb $(SDC_FILES)
+CTS_INPUTS       := $(LIBRARY) flow/routing.tcl flow/cts.tcl $(FLOW_OUT)/scan.odb $(SDC_FILES)
+GRT_INPUTS       := $(LIBRARY) flow/grt.tcl $(FLOW_OUT)/cts.odb $(SDC_FILES)
+ROUTE_INPUTS     := $(LIBRARY) flow/routing.tcl flow/route.tcl $(FLOW_OUT)/grt.odb $(SDC_FILES)
+ECO_INPUTS       := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC_FILES)
+ECO2_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco2.tcl $(FLOW_OUT)/eco.odb $(SDC_FILES)
+ECO3_INPUTS      := $(LIBRARY) flow/routing.tcl flow/repair.tcl flow/eco3.tcl $(FLOW_OUT)/eco2.odb $(SDC_FILES) \
+                    constraints/capture.sdc
+FILL_INPUTS      := $(LIBRARY) flow/fill.tcl $(FLOW_OUT)/eco3.odb $(SDC_FILES)
+FINAL_INPUTS     := $(LIBRARY) flow/final.tcl $(FLOW_OUT)/fill.odb $(SDC_FILES)
 
 $(FLOW_OUT)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(RTL_FILES) $(call settings_before,Floorplan))
@@ -86,10 +89,10 @@ $(FLOW_OUT)/cts.hash: $(FLOW_OUT)/scan.odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(SDC) $(THREADS) $(call settings_before,Routing))
 
 $(FLOW_OUT)/grt.hash: $(FLOW_OUT)/cts.odb FORCE
-	$(call stamp,$(GRT_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
+	$(call stamp,$(GRT_INPUTS),$(SDC) $(THREADS) $(call settings_before,ECO))
 
 $(FLOW_OUT)/route.hash: $(FLOW_OUT)/grt.odb FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))
+	$(call stamp,$(ROUTE_INPUTS),$(SDC) $(THREADS) $(call settings_before,ECO))
 
 $(FLOW_OUT)/eco.hash: $(FLOW_OUT)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(SDC) $(THREADS) $(call settings_before,Finishing))

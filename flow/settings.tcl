@@ -203,13 +203,17 @@ set route_end_iteration   64
 set rcx_rules             $platform_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
-# Finishing
+# ECO
 # ---------------------------------------------------------------------------
 
 # Scan output port buffers of the ECO, and the reach around each changed
-# cell within which the ECO routes its neighbours' nets again
+# cell within which the ECO stages route their neighbours' nets again
 set port_output_buffer    BUFx4_ASAP7_75t_R
 set eco_neighbour_reach   1.0
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
 
 # The placer fills each gap with cells of its neighbours' threshold flavour.
 set fill_cells            {}
