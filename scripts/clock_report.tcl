@@ -4,7 +4,11 @@
 
 # openroad -exit -no_init scripts/clock_report.tcl, from the project root,
 # with CLOCK_REPORT_DESIGN set to an .odb after clock tree synthesis or to a
-# netlist. The limits are judged at SS. TT and FF are printed for chip
+# netlist. The limits are judged at SS in every mode. The insertion limit
+# holds for every flop and register-file clock pin of the adc and dmd
+# domains, the OCC control flops included, from the block pin of whichever
+# clock reaches it: adc_clk or dmd_clk in func and capture, scan_clk in
+# shift. hclk has no insertion limit. TT and FF are printed for chip
 # integration and carry no verdict.
 #
 # Each mode and corner is timed in a session of its own, because
@@ -16,7 +20,7 @@ set corners        {SS TT FF}
 set judged_corner  SS
 set insertion_max  350.0
 set skew_max       80.0
-set limited_clocks {adc_clk dmd_clk}
+set limited_domains {adc dmd occ_adc occ_dmd}
 
 if {![info exists ::env(CLOCK_REPORT_DESIGN)]} {
   puts "clock_report: CLOCK_REPORT_DESIGN is not set"
@@ -79,7 +83,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
       lassign [dict get $rows $key] pins earliest latest
       set skew [expr {$latest - $earliest}]
       set verdict PASS
-      if {$skew > $skew_max || ($clock in $limited_clocks && $latest > $insertion_max)} {
+      if {$skew > $skew_max || ($domain in $limited_domains && $latest > $insertion_max)} {
         set verdict FAIL
         incr failures
       }
@@ -121,7 +125,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   foreach note $notes {
     puts "Note: $note"
   }
-  puts "Limits at $judged_corner: insertion of [join $limited_clocks { and }] at most $insertion_max ps, skew at most $skew_max ps in each domain"
+  puts "Limits at $judged_corner in every mode: insertion in the domains [join $limited_domains {, }] at most $insertion_max ps from the clock's block pin, skew at most $skew_max ps in each domain"
   if {$failures > 0 || $judged == 0} {
     puts "CLOCK REPORT FAIL"
     exit 1

@@ -238,3 +238,10 @@ build   = "env FAULT=adc_root FAULT_IN=build/flow/final.odb FAULT_OUT=build/flow
 command = "env CLOCK_REPORT_DESIGN=build/flow/final.odb CLOCK_REPORT_SPEF=build/flow/eco3.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl"
 says    = "CLOCK REPORT FAIL"
 needs   = ["build/flow/final.odb", "build/flow/eco3.spef"]
+
+[[fault]]
+name    = "dmd_scan_late"
+build   = "env FAULT=dmd_scan FAULT_IN=build/flow/final.odb FAULT_OUT=build/flow/final.odb openroad -exit -no_init -no_splash tests/faults/clock_late.tcl"
+command = "env CLOCK_REPORT_DESIGN=build/flow/final.odb CLOCK_REPORT_SPEF=build/flow/eco3.spef openroad -exit -no_init -no_splash scripts/clock_report.tcl"
+says    = "CLOCK REPORT FAIL"
+needs   = ["build/flow/final.odb", "build/flow/eco3.spef"]

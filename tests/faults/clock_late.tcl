@@ -6,7 +6,9 @@
 # tree synthesis. FAULT=adc_root puts 24 buffers between the adc OCC's OR2
 # and its tree, which adds about 300 ps of insertion delay to the domain.
 # FAULT=hclk_leaf puts them ahead of one hclk register's clock pin, which
-# adds the same to the skew of that domain.
+# adds the same to the skew of that domain. FAULT=dmd_scan puts them between
+# the dmd OCC's scan gate and its OR2, which adds the same to the dmd
+# domain's insertion in shift alone.
 # openroad -exit tests/faults/clock_late.tcl, with FAULT, FAULT_IN and
 # FAULT_OUT set.
 
@@ -18,6 +20,10 @@ switch $::env(FAULT) {
     set inst [$block findInst u_occ_adc.u_root_or]
     set pin Y
   }
+  dmd_scan {
+    set inst [$block findInst u_occ_dmd.u_root_or]
+    set pin A
+  }
   hclk_leaf {
     set inst [lindex [lsort [lmap candidate [$block getInsts] {
       expr {[string match {u_regs.hrdata*} [$candidate getName]] &&
@@ -27,7 +33,7 @@ switch $::env(FAULT) {
     set pin CLK
   }
   default {
-    puts "clock_late: FAULT is adc_root or hclk_leaf"
+    puts "clock_late: FAULT is adc_root, dmd_scan or hclk_leaf"
     exit 1
   }
 }
@@ -37,7 +43,7 @@ if {$inst eq "NULL" || $inst eq ""} {
 }
 
 # The string joins the pin to the net that it had: towards the tree for an
-# output, from the tree for a clock pin.
+# output, from the tree for an input.
 set iterm [$inst findITerm $pin]
 set net [$iterm getNet]
 lassign [$inst getLocation] x y
@@ -64,7 +70,7 @@ for {set index 0} {$index < 24} {incr index} {
   [$buffer findITerm Y] connect $next
   set previous $next
 }
-if {$pin eq "CLK"} {
+if {$pin ne "Y"} {
   $iterm connect $previous
 }
 
