@@ -149,9 +149,11 @@ carries, and the test or run that covers it.
                     (``u_hist5`` 13.8 ps, and the dmd floor allows at    stop within half a pad of the goal, and the clock    route-9
                     most 29.9 ps), and a pad could overshoot its goal    report gives every file's lead on the routed
                     by a whole pad (``u_coef2`` wclk 18.9 ps).           design.
-   DR-36  low       The dmd flops sit 413.5 ps from the scan_clk pin in  Section 9.1 states that the limits of section 10     clock report, shift rows
-                    shift, while section 10 gave the 350 ps insertion    are judged in func and capture, and that shift's
-                    limit for all modes.                                 skew is judged and its insertion reported.
+   DR-36  medium    The dmd flops sit 413.5 ps from the scan_clk pin in  Each OCC's scan gate sits beside its root OR2, and   clock report, insertion judged in every mode
+                    shift, while section 10 gave the 350 ps insertion    scan_clk reaches both scan gates and the hclk mux    at SS (shift rows of run route-13); planted
+                    limit for all modes.                                 on repeater chains straight from the south pin       fault dmd_scan_late
+                                                                         (section 9.1). The limits of section 10 are
+                                                                         judged in every mode.
    DR-37  low       The tree stage repaired against port budget          The constraints are read again after the whole       tree and global route hold of run route-9
                     references picked before the file branches and       clock plan, ahead of the repair.
                     pads: read again, scan_clk hold at FF was 4.3 ps

@@ -615,7 +615,9 @@ the north registers and left the south-east of the east region empty.
    east 35%          the lane in pipeline order from the slice banks to the east
                      pins
    north centre      ahb_regs, near the coefficient files' write pins
-   each clock pin    its OCC
+   each clock pin    its OCC's functional gate and control flops; the root
+                     OR2 and the scan gate beside the root buffer of the
+                     domain's tree
    ================  ==============================================================
 
 The grid has M1 and M2 rails, M5 and M6 straps and M7 straps over the M6
@@ -632,7 +634,13 @@ after routing repair data paths only: they move no clock sink and split no
 clock net.
 
 Each clock pin drives one BUFx16f at the pin, and from it the OCC's
-functional gate and control flops. The functional gate and the root OR2 are
+functional gate and control flops. The tree builder places the root OR2
+beside the root buffer of its tree, near the middle of the domain, and the
+OCC's scan gate is placed beside the OR2. ``scan_clk`` reaches the two scan
+gates and the hclk mux on chains of SLVT BUFx12f repeaters straight from
+the south pin, one every 50 um, the first at the pin and the last at the
+gate or mux, so that it does not run to the west or east edge and back.
+The functional gate and the root OR2 are
 SLVT cells of high drive (ICGx4 and OR2x6), since the LVT ICGx2 and OR2x2
 that synthesis gives took 96 ps of the dmd_clk insertion at 51 to 61 ps of
 slew. Every other clock gate, the lane's and the OCCs' scan gates, is an
@@ -697,9 +705,9 @@ reported by the tree stage.
    over the median flop                             floor allows
    ===============================================  ===========
 
-The limits of section 10 are judged at SS in func and capture. In shift
-the trees are clocked from scan_clk at 100 MHz through each OCC's scan
-gate; there the skew is judged and the insertion is reported only.
+The limits of section 10 are judged at SS in every mode. In shift the
+trees are clocked from ``scan_clk`` at 100 MHz through each OCC's scan gate,
+and the insertion delay counts from the ``scan_clk`` pin.
 
 10 Budgets
 ==========

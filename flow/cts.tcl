@@ -194,6 +194,76 @@ foreach name $occ_flops {
 }
 
 # ---------------------------------------------------------------------------
+# Scan clock paths
+# ---------------------------------------------------------------------------
+
+# The tree builder places each OCC's root OR2 beside the root buffer of its
+# tree, near the middle of the domain, while the OCC's gates stay at the
+# clock pin. A scan gate left there would take scan_clk from the south pin
+# to the west or east edge and back to the root. Each scan gate therefore
+# moves beside its root OR2, and the tree that the builder made for
+# scan_clk is replaced by chains of repeaters straight from the pin to the
+# two scan gates and to the hclk mux, one every scan_clock_pitch, the first
+# at the pin and the last at the sink.
+proc scan_tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      lappend sinks {*}[scan_tree_sinks $below]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_sinks [scan_tree_sinks $scan_net]
+foreach iterm $scan_sinks {
+  $iterm connect $scan_net
+}
+set scan_names [lsort [lmap iterm $scan_sinks {[$iterm getInst] getName}]]
+if {$scan_names ne [lsort {u_occ_adc.u_scan_gate u_occ_dmd.u_scan_gate u_hclk_mux.u_ao}]} {
+  error "scan_clk reaches $scan_names, not the two scan gates and the hclk mux"
+}
+
+foreach occ {u_occ_adc u_occ_dmd} {
+  lassign [[$block findInst $occ.u_root_or] getLocation] x y
+  [$block findInst $occ.u_scan_gate] setLocation $x $y
+}
+
+lassign [pin_centre $scan_port] port_x port_y
+set scan_chains {}
+foreach iterm $scan_sinks {
+  set inst [$iterm getInst]
+  set name [lindex [split [$inst getName] .] 0]
+  lassign [$inst getLocation] sink_x sink_y
+  set distance [expr {(abs($sink_x - $port_x) + abs($sink_y - $port_y)) / double($dbu)}]
+  set segments [expr {max(1, int(ceil($distance / $scan_clock_pitch)))}]
+  set stages [expr {$segments + 1}]
+  set loads [list $iterm]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage - 1) / $segments}]
+    set buffer [insert_buffer_at clkbuf_scan_${name}_$stage $scan_clock_buffer $scan_net $loads \
+      [expr {round($port_x + $fraction * ($sink_x - $port_x))}] [expr {round($port_y + $fraction * ($sink_y - $port_y))}] \
+      clknet_clkbuf_scan_${name}_$stage]
+    set loads [list [$buffer findITerm A]]
+  }
+  lappend scan_chains [list [$inst getName] [[$iterm getMTerm] getName] $distance $stages]
+}
+foreach chain $scan_chains {
+  puts [format "Scan clock: %s/%s %.1f um from the pin, %d repeaters" {*}$chain]
+}
+
+# ---------------------------------------------------------------------------
 # OCC arming branches
 # ---------------------------------------------------------------------------
 
@@ -750,6 +820,12 @@ foreach {root clock} $root_clocks {
   set flops [flop_arrivals $root $clock]
   puts $report [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $root [llength $flops] [lindex $flops 0] \
     [lindex $flops [expr {[llength $flops] / 2}]] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+}
+puts $report ""
+puts $report [format "%-40s %9s %9s" "scan_clk sink" "Chain" "Arrival (ps)"]
+foreach chain $scan_chains {
+  lassign $chain name pin distance stages
+  puts $report [format "%-40s %6.1f um %9.1f" $name/$pin $distance [arrival_at [get_pins $name/$pin] scan_clk]]
 }
 close $report
 puts [exec cat $out_dir/cts_tree.txt]

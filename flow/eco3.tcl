@@ -5,8 +5,8 @@
 # The flow's constraints time the north inputs in the test modes from the
 # mean scan_clk arrival of every register, while the capture constraints
 # take the mean of the hclk tree, about 200 ps earlier. In capture the flow
-# therefore sees these inputs only through func, whose hclk port is 44 ps
-# closer to the registers than scan_clk and its two root buffers, so the
+# therefore sees these inputs only through func, whose hclk port is closer
+# to the registers than the scan_clk pin and its repeater chain, so the
 # repaired margin falls by the 5% variation on that stretch. This stage
 # times the capture constraints at both corners and repairs hold again.
 source flow/common.tcl

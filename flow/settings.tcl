@@ -131,6 +131,11 @@ set clock_gate_master      ICGx2_ASAP7_75t_SL
 set port_clock_buffer      BUFx16f_ASAP7_75t_SL
 set arming_buffer          BUFx8_ASAP7_75t_R
 
+# scan_clk runs from the south pin to the two OCC scan gates, which sit at
+# their roots, and to the hclk mux on chains of these repeaters
+set scan_clock_buffer      BUFx12f_ASAP7_75t_SL
+set scan_clock_pitch       50
+
 set clock_wire_layer       M5
 set clock_root_buffer      BUFx16f_ASAP7_75t_SL
 set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
