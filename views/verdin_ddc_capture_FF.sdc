@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_split.nsin_code[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s4.cos_code[0]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 169.6094 ps late and 147.4117 ps early at FF.
-set_input_delay -clock adc_clk -max 599.6094  [get_ports {adc_data* adc_frame}]  ;# 430 + 169.6094
-set_input_delay -clock adc_clk -min 207.4117  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.4117
+# 167.2325 ps late and 145.4079 ps early at FF.
+set_input_delay -clock adc_clk -max 597.2325  [get_ports {adc_data* adc_frame}]  ;# 430 + 167.2325
+set_input_delay -clock adc_clk -min 205.4079  [get_ports {adc_data* adc_frame}]  ;# 60 + 145.4079
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[100]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_slices.u_rd_pointer.count[5]$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 176.0876 ps late and 150.7431 ps early at FF.
-set_input_delay  -clock dmd_clk -max 676.0876  [get_ports out_ready]  ;# 500 + 176.0876
-set_input_delay  -clock dmd_clk -min 150.7431  [get_ports out_ready]  ;# 0 + 150.7431
-set_output_delay -clock dmd_clk -max 323.9124  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 176.0876
-set_output_delay -clock dmd_clk -min -150.7431 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 150.7431
+# 175.2846 ps late and 152.0634 ps early at FF.
+set_input_delay  -clock dmd_clk -max 675.2846  [get_ports out_ready]  ;# 500 + 175.2846
+set_input_delay  -clock dmd_clk -min 152.0634  [get_ports out_ready]  ;# 0 + 152.0634
+set_output_delay -clock dmd_clk -max 324.7154  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 175.2846
+set_output_delay -clock dmd_clk -min -152.0634 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 152.0634
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.coef_waddr[3]$_DFFE_PP_/CLK,
+# scan_clk budgets count from u_regs.hresp$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 156.2710 ps late and 134.8930 ps early at FF.
+# 164.0228 ps late and 141.1227 ps early at FF.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4156.2710 $scan_inputs  ;# 4000 + 156.2710
-set_input_delay  -clock scan_clk -min 134.8930  $scan_inputs  ;# 0 + 134.8930
-set_output_delay -clock scan_clk -max 3843.7290 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 156.2710
-set_output_delay -clock scan_clk -min -134.8930 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 134.8930
+set_input_delay  -clock scan_clk -max 4164.0228 $scan_inputs  ;# 4000 + 164.0228
+set_input_delay  -clock scan_clk -min 141.1227  $scan_inputs  ;# 0 + 141.1227
+set_output_delay -clock scan_clk -max 3835.9772 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 164.0228
+set_output_delay -clock scan_clk -min -141.1227 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 141.1227
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

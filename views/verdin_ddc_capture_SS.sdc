@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s4.u_rotate.rot_im[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[1].product_carry[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 258.8320 ps late and 222.2751 ps early at SS.
-set_input_delay -clock adc_clk -max 688.8320  [get_ports {adc_data* adc_frame}]  ;# 430 + 258.8320
-set_input_delay -clock adc_clk -min 282.2751  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.2751
+# 255.4844 ps late and 219.1205 ps early at SS.
+set_input_delay -clock adc_clk -max 685.4844  [get_ports {adc_data* adc_frame}]  ;# 430 + 255.4844
+set_input_delay -clock adc_clk -min 279.1205  [get_ports {adc_data* adc_frame}]  ;# 60 + 219.1205
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_farrow.first_sum[39]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_farrow.second_carry[56]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 268.4173 ps late and 231.1703 ps early at SS.
-set_input_delay  -clock dmd_clk -max 768.4173  [get_ports out_ready]  ;# 500 + 268.4173
-set_input_delay  -clock dmd_clk -min 231.1703  [get_ports out_ready]  ;# 0 + 231.1703
-set_output_delay -clock dmd_clk -max 231.5827  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 268.4173
-set_output_delay -clock dmd_clk -min -231.1703 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 231.1703
+# 269.0792 ps late and 231.2098 ps early at SS.
+set_input_delay  -clock dmd_clk -max 769.0792  [get_ports out_ready]  ;# 500 + 269.0792
+set_input_delay  -clock dmd_clk -min 231.2098  [get_ports out_ready]  ;# 0 + 231.2098
+set_output_delay -clock dmd_clk -max 230.9208  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 269.0792
+set_output_delay -clock dmd_clk -min -231.2098 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 231.2098
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.error_first$_SDFF_PP0_/CLK,
+# scan_clk budgets count from u_regs.hrdata[2]$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 247.0199 ps late and 209.9102 ps early at SS.
+# 254.7511 ps late and 214.3433 ps early at SS.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4247.0199 $scan_inputs  ;# 4000 + 247.0199
-set_input_delay  -clock scan_clk -min 209.9102  $scan_inputs  ;# 0 + 209.9102
-set_output_delay -clock scan_clk -max 3752.9801 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 247.0199
-set_output_delay -clock scan_clk -min -209.9102 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 209.9102
+set_input_delay  -clock scan_clk -max 4254.7511 $scan_inputs  ;# 4000 + 254.7511
+set_input_delay  -clock scan_clk -min 214.3433  $scan_inputs  ;# 0 + 214.3433
+set_output_delay -clock scan_clk -max 3745.2489 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 254.7511
+set_output_delay -clock scan_clk -min -214.3433 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 214.3433
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

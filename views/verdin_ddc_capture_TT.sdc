@@ -74,37 +74,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_front.u_mac.g_tap[3].g_lane[1].product[10]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s1_lane1.line_re[0][5]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 200.2354 ps late and 173.0885 ps early at TT.
-set_input_delay -clock adc_clk -max 630.2354  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.2354
-set_input_delay -clock adc_clk -min 233.0885  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.0885
+# 197.6301 ps late and 170.5162 ps early at TT.
+set_input_delay -clock adc_clk -max 627.6301  [get_ports {adc_data* adc_frame}]  ;# 430 + 197.6301
+set_input_delay -clock adc_clk -min 230.5162  [get_ports {adc_data* adc_frame}]  ;# 60 + 170.5162
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[144]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.read_taps[133]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 208.1902 ps late and 177.3116 ps early at TT.
-set_input_delay  -clock dmd_clk -max 708.1902  [get_ports out_ready]  ;# 500 + 208.1902
-set_input_delay  -clock dmd_clk -min 177.3116  [get_ports out_ready]  ;# 0 + 177.3116
-set_output_delay -clock dmd_clk -max 291.8098  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1902
-set_output_delay -clock dmd_clk -min -177.3116 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.3116
+# 207.2082 ps late and 178.8838 ps early at TT.
+set_input_delay  -clock dmd_clk -max 707.2082  [get_ports out_ready]  ;# 500 + 207.2082
+set_input_delay  -clock dmd_clk -min 178.8838  [get_ports out_ready]  ;# 0 + 178.8838
+set_output_delay -clock dmd_clk -max 292.7918  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 207.2082
+set_output_delay -clock dmd_clk -min -178.8838 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 178.8838
 
 # -----------------------------------------------------------------------------
 # North and south on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_regs.phase_addr[9]$_DFFE_PP_/CLK,
+# scan_clk budgets count from u_regs.hresp$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 187.5405 ps late and 160.3854 ps early at TT.
+# 195.3029 ps late and 166.1339 ps early at TT.
 set scan_inputs [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
-set_input_delay  -clock scan_clk -max 4187.5405 $scan_inputs  ;# 4000 + 187.5405
-set_input_delay  -clock scan_clk -min 160.3854  $scan_inputs  ;# 0 + 160.3854
-set_output_delay -clock scan_clk -max 3812.4595 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 187.5405
-set_output_delay -clock scan_clk -min -160.3854 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 160.3854
+set_input_delay  -clock scan_clk -max 4195.3029 $scan_inputs  ;# 4000 + 195.3029
+set_input_delay  -clock scan_clk -min 166.1339  $scan_inputs  ;# 0 + 166.1339
+set_output_delay -clock scan_clk -max 3804.6971 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 4000 - 195.3029
+set_output_delay -clock scan_clk -min -166.1339 [get_ports {hrdata* hreadyout hresp scan_out*}]  ;# 0 - 166.1339
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_split.nsin_code[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s4.cos_code[0]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 169.6094 ps late and 147.4117 ps early at FF.
-set_input_delay -clock adc_clk -max 599.6094  [get_ports {adc_data* adc_frame}]  ;# 430 + 169.6094
-set_input_delay -clock adc_clk -min 207.4117  [get_ports {adc_data* adc_frame}]  ;# 60 + 147.4117
+# 167.2325 ps late and 145.4079 ps early at FF.
+set_input_delay -clock adc_clk -max 597.2325  [get_ports {adc_data* adc_frame}]  ;# 430 + 167.2325
+set_input_delay -clock adc_clk -min 205.4079  [get_ports {adc_data* adc_frame}]  ;# 60 + 145.4079
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[100]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_slices.u_rd_pointer.count[5]$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 176.0876 ps late and 150.7431 ps early at FF.
-set_input_delay  -clock dmd_clk -max 676.0876  [get_ports out_ready]  ;# 500 + 176.0876
-set_input_delay  -clock dmd_clk -min 150.7431  [get_ports out_ready]  ;# 0 + 150.7431
-set_output_delay -clock dmd_clk -max 323.9124  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 176.0876
-set_output_delay -clock dmd_clk -min -150.7431 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 150.7431
+# 175.2846 ps late and 152.0634 ps early at FF.
+set_input_delay  -clock dmd_clk -max 675.2846  [get_ports out_ready]  ;# 500 + 175.2846
+set_input_delay  -clock dmd_clk -min 152.0634  [get_ports out_ready]  ;# 0 + 152.0634
+set_output_delay -clock dmd_clk -max 324.7154  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 175.2846
+set_output_delay -clock dmd_clk -min -152.0634 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 152.0634
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.coef_waddr[3]$_DFFE_PP_/CLK,
+# hclk budgets count from u_regs.hresp$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 102.5587 ps late and 87.4102 ps early at FF.
+# 102.8966 ps late and 87.6964 ps early at FF.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1902.5587 $north_inputs  ;# 1800 + 102.5587
-set_input_delay  -clock hclk -min 87.4102   $north_inputs  ;# 0 + 87.4102
-set_output_delay -clock hclk -max 1697.4413 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 102.5587
-set_output_delay -clock hclk -min -87.4102  [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 87.4102
+set_input_delay  -clock hclk -max 1902.8966 $north_inputs  ;# 1800 + 102.8966
+set_input_delay  -clock hclk -min 87.6964   $north_inputs  ;# 0 + 87.6964
+set_output_delay -clock hclk -max 1697.1034 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 102.8966
+set_output_delay -clock hclk -min -87.6964  [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 87.6964
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_fft.u_s4.u_rotate.rot_im[17]$_DFF_P_/CLK,
+# adc_clk budgets count from u_front.u_mac.g_tap[5].g_lane[1].product_carry[17]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 258.8320 ps late and 222.2751 ps early at SS.
-set_input_delay -clock adc_clk -max 688.8320  [get_ports {adc_data* adc_frame}]  ;# 430 + 258.8320
-set_input_delay -clock adc_clk -min 282.2751  [get_ports {adc_data* adc_frame}]  ;# 60 + 222.2751
+# 255.4844 ps late and 219.1205 ps early at SS.
+set_input_delay -clock adc_clk -max 685.4844  [get_ports {adc_data* adc_frame}]  ;# 430 + 255.4844
+set_input_delay -clock adc_clk -min 279.1205  [get_ports {adc_data* adc_frame}]  ;# 60 + 219.1205
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_farrow.first_sum[39]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_farrow.second_carry[56]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 268.4173 ps late and 231.1703 ps early at SS.
-set_input_delay  -clock dmd_clk -max 768.4173  [get_ports out_ready]  ;# 500 + 268.4173
-set_input_delay  -clock dmd_clk -min 231.1703  [get_ports out_ready]  ;# 0 + 231.1703
-set_output_delay -clock dmd_clk -max 231.5827  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 268.4173
-set_output_delay -clock dmd_clk -min -231.1703 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 231.1703
+# 269.0792 ps late and 231.2098 ps early at SS.
+set_input_delay  -clock dmd_clk -max 769.0792  [get_ports out_ready]  ;# 500 + 269.0792
+set_input_delay  -clock dmd_clk -min 231.2098  [get_ports out_ready]  ;# 0 + 231.2098
+set_output_delay -clock dmd_clk -max 230.9208  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 269.0792
+set_output_delay -clock dmd_clk -min -231.2098 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 231.2098
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.error_first$_SDFF_PP0_/CLK,
+# hclk budgets count from u_regs.hrdata[2]$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 162.5544 ps late and 136.5206 ps early at SS.
+# 162.9808 ps late and 136.7961 ps early at SS.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1962.5544 $north_inputs  ;# 1800 + 162.5544
-set_input_delay  -clock hclk -min 136.5206  $north_inputs  ;# 0 + 136.5206
-set_output_delay -clock hclk -max 1637.4456 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.5544
-set_output_delay -clock hclk -min -136.5206 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.5206
+set_input_delay  -clock hclk -max 1962.9808 $north_inputs  ;# 1800 + 162.9808
+set_input_delay  -clock hclk -min 136.7961  $north_inputs  ;# 0 + 136.7961
+set_output_delay -clock hclk -max 1637.0192 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 162.9808
+set_output_delay -clock hclk -min -136.7961 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 136.7961
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

@@ -73,37 +73,37 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # West: samples and frame strobe on adc_clk
 # -----------------------------------------------------------------------------
 
-# adc_clk budgets count from u_front.u_mac.g_tap[3].g_lane[1].product[10]$_DFF_P_/CLK,
+# adc_clk budgets count from u_fft.u_s1_lane1.line_re[0][5]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 200.2354 ps late and 173.0885 ps early at TT.
-set_input_delay -clock adc_clk -max 630.2354  [get_ports {adc_data* adc_frame}]  ;# 430 + 200.2354
-set_input_delay -clock adc_clk -min 233.0885  [get_ports {adc_data* adc_frame}]  ;# 60 + 173.0885
+# 197.6301 ps late and 170.5162 ps early at TT.
+set_input_delay -clock adc_clk -max 627.6301  [get_ports {adc_data* adc_frame}]  ;# 430 + 197.6301
+set_input_delay -clock adc_clk -min 230.5162  [get_ports {adc_data* adc_frame}]  ;# 60 + 170.5162
 
 # -----------------------------------------------------------------------------
 # East: output stream on dmd_clk
 # -----------------------------------------------------------------------------
 
-# dmd_clk budgets count from u_lane.u_halfband.g_context[5].even_line[144]$_DFF_P_/CLK,
+# dmd_clk budgets count from u_lane.u_halfband.read_taps[133]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 208.1902 ps late and 177.3116 ps early at TT.
-set_input_delay  -clock dmd_clk -max 708.1902  [get_ports out_ready]  ;# 500 + 208.1902
-set_input_delay  -clock dmd_clk -min 177.3116  [get_ports out_ready]  ;# 0 + 177.3116
-set_output_delay -clock dmd_clk -max 291.8098  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 208.1902
-set_output_delay -clock dmd_clk -min -177.3116 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 177.3116
+# 207.2082 ps late and 178.8838 ps early at TT.
+set_input_delay  -clock dmd_clk -max 707.2082  [get_ports out_ready]  ;# 500 + 207.2082
+set_input_delay  -clock dmd_clk -min 178.8838  [get_ports out_ready]  ;# 0 + 178.8838
+set_output_delay -clock dmd_clk -max 292.7918  [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 500 - 207.2082
+set_output_delay -clock dmd_clk -min -178.8838 [get_ports {out_valid out_i* out_q* out_ctx*}]  ;# 0 - 178.8838
 
 # -----------------------------------------------------------------------------
 # North: AHB-Lite on hclk
 # -----------------------------------------------------------------------------
 
 # hresetn is the hclk domain's synchronous reset, so it has the bus budget.
-# hclk budgets count from u_regs.phase_addr[9]$_DFFE_PP_/CLK,
+# hclk budgets count from u_regs.hresp$_SDFFE_PP0P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 123.0632 ps late and 104.1333 ps early at TT.
+# 123.4505 ps late and 104.4950 ps early at TT.
 set north_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*}]
-set_input_delay  -clock hclk -max 1923.0632 $north_inputs  ;# 1800 + 123.0632
-set_input_delay  -clock hclk -min 104.1333  $north_inputs  ;# 0 + 104.1333
-set_output_delay -clock hclk -max 1676.9368 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 123.0632
-set_output_delay -clock hclk -min -104.1333 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 104.1333
+set_input_delay  -clock hclk -max 1923.4505 $north_inputs  ;# 1800 + 123.4505
+set_input_delay  -clock hclk -min 104.4950  $north_inputs  ;# 0 + 104.4950
+set_output_delay -clock hclk -max 1676.5495 [get_ports {hrdata* hreadyout hresp}]  ;# 1800 - 123.4505
+set_output_delay -clock hclk -min -104.4950 [get_ports {hrdata* hreadyout hresp}]  ;# 0 - 104.4950
 
 # -----------------------------------------------------------------------------
 # South: scan and OCC control on scan_clk

@@ -79,17 +79,17 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # Every port on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_fft.bin_5[7]$_DFFE_PP_/CLK,
+# scan_clk budgets count from u_lane.u_out.entries[569]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 222.6888 ps late and 193.0400 ps early at FF.
+# 198.7448 ps late and 170.2651 ps early at FF.
 set scan_inputs [get_ports {hclk adc_data* adc_frame out_ready
                             hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
 set scan_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4222.6888 $scan_inputs  ;# 4000 + 222.6888
-set_input_delay  -clock scan_clk -min 193.0400  $scan_inputs  ;# 0 + 193.0400
-set_output_delay -clock scan_clk -max 3777.3112 $scan_outputs  ;# 4000 - 222.6888
-set_output_delay -clock scan_clk -min -193.0400 $scan_outputs  ;# 0 - 193.0400
+set_input_delay  -clock scan_clk -max 4198.7448 $scan_inputs  ;# 4000 + 198.7448
+set_input_delay  -clock scan_clk -min 170.2651  $scan_inputs  ;# 0 + 170.2651
+set_output_delay -clock scan_clk -max 3801.2552 $scan_outputs  ;# 4000 - 198.7448
+set_output_delay -clock scan_clk -min -170.2651 $scan_outputs  ;# 0 - 170.2651
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

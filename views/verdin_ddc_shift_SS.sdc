@@ -79,17 +79,17 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # Every port on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_fft.u_s3.u_value[9]$_DFF_P_/CLK,
+# scan_clk budgets count from u_lane.u_out.entries[571]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 342.0315 ps late and 295.0906 ps early at SS.
+# 302.1594 ps late and 255.5036 ps early at SS.
 set scan_inputs [get_ports {hclk adc_data* adc_frame out_ready
                             hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
 set scan_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4342.0315 $scan_inputs  ;# 4000 + 342.0315
-set_input_delay  -clock scan_clk -min 295.0906  $scan_inputs  ;# 0 + 295.0906
-set_output_delay -clock scan_clk -max 3657.9685 $scan_outputs  ;# 4000 - 342.0315
-set_output_delay -clock scan_clk -min -295.0906 $scan_outputs  ;# 0 - 295.0906
+set_input_delay  -clock scan_clk -max 4302.1594 $scan_inputs  ;# 4000 + 302.1594
+set_input_delay  -clock scan_clk -min 255.5036  $scan_inputs  ;# 0 + 255.5036
+set_output_delay -clock scan_clk -max 3697.8406 $scan_outputs  ;# 4000 - 302.1594
+set_output_delay -clock scan_clk -min -255.5036 $scan_outputs  ;# 0 - 255.5036
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs

@@ -79,17 +79,17 @@ set_timing_derate -late  1.10 -cell_check $register_files
 # Every port on scan_clk
 # -----------------------------------------------------------------------------
 
-# scan_clk budgets count from u_lane.u_halfband.g_context[4].odd_line[80]$_DFF_P_/CLK,
+# scan_clk budgets count from u_lane.u_out.entries[839]$_DFF_P_/CLK,
 # the register nearest the mean arrival. The clock edge reaches it
-# 264.3143 ps late and 226.8633 ps early at TT.
+# 233.9552 ps late and 199.4188 ps early at TT.
 set scan_inputs [get_ports {hclk adc_data* adc_frame out_ready
                             hresetn hsel haddr* htrans* hwrite hsize* hready hwdata*
                             test_mode scan_en scan_in* occ_adc_double occ_dmd_double}]
 set scan_outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 4264.3143 $scan_inputs  ;# 4000 + 264.3143
-set_input_delay  -clock scan_clk -min 226.8633  $scan_inputs  ;# 0 + 226.8633
-set_output_delay -clock scan_clk -max 3735.6857 $scan_outputs  ;# 4000 - 264.3143
-set_output_delay -clock scan_clk -min -226.8633 $scan_outputs  ;# 0 - 226.8633
+set_input_delay  -clock scan_clk -max 4233.9552 $scan_inputs  ;# 4000 + 233.9552
+set_input_delay  -clock scan_clk -min 199.4188  $scan_inputs  ;# 0 + 199.4188
+set_output_delay -clock scan_clk -max 3766.0448 $scan_outputs  ;# 4000 - 233.9552
+set_output_delay -clock scan_clk -min -199.4188 $scan_outputs  ;# 0 - 199.4188
 
 # -----------------------------------------------------------------------------
 # Bounds on clock-domain crossings and asynchronous inputs
