@@ -19,8 +19,8 @@ specified in Verdin-DDC Channelizer and Down-Converter (the block
 specification), and the ports and registers in Verdin-DDC Ports and
 Registers.
 
-Every measured figure in these notes comes from run route-12, the layout
-of release 1.1, whose final database passed the whole sign-off, unless a
+Every measured figure in these notes comes from run route-13, the layout
+of release 1.2, whose final database passed the whole sign-off, unless a
 sentence names another run. The figure tables are written by
 ``scripts/integration_tables.tcl`` from a final database, the parasitics that
 its last ECO stage extracted and the report of a sign-off run on the same
@@ -100,7 +100,7 @@ slack than the mode constraints, and the east and north outputs up to
 -----------
 
 The block is a rectangle with its long side west to east. The outline of
-route-12 is given below.
+route-13 is given below.
 
 .. table:: Outline
 
@@ -125,7 +125,7 @@ die's lower left corner, along y on the west and east edges and along x on
 the north and south edges. The bits of a bus are interleaved with their
 neighbours as the pin placer left them, so the order along an edge is taken
 from ``verdin_ddc.lef``. A bus whose bits lie more than 10 um apart is shown
-in two rows. The pins of route-12 are given below.
+in two rows. The pins of route-13 are given below.
 
 .. table:: Signal pins by edge
 
@@ -194,10 +194,11 @@ late derate, with a BUFx4_ASAP7_75t_R driving the clock port and the
 parasitics of the ECO stage at all three corners. Each mode and corner was
 timed in an OpenSTA session of its own.
 
-SS is held to the specification's limits, 350 ps of insertion for
-``adc_clk`` and ``dmd_clk`` in every mode and 80 ps of skew in each domain,
-and route-12 meets both. TT and FF carry no limit and are given for balancing
-the converter and demodulator trees. The insertion delay of route-12 is given
+SS is held to the specification's limits, 350 ps of insertion in every
+mode for every pin of the ``adc``, ``dmd``, ``occ_adc`` and ``occ_dmd``
+groups from the pin of the clock that reaches it, and 80 ps of skew in each
+domain, and route-13 meets both. TT and FF carry no limit and are given for balancing
+the converter and demodulator trees. The insertion delay of route-13 is given
 below as the earliest and latest pin of each group.
 
 .. table:: Clock insertion delay, port to clock pin, min to max (ps)
@@ -205,25 +206,27 @@ below as the earliest and latest pin of each group.
    =======  ========  =======  ====  ==============  ==============  ==============
    Mode     Clock     Domain   Pins  SS              TT              FF
    =======  ========  =======  ====  ==============  ==============  ==============
-   func     adc_clk   adc      5393  216.1 to 269.7  166.5 to 210.7  139.7 to 180.3
-   func     adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
-   func     dmd_clk   dmd      6050  244.5 to 290.2  186.8 to 224.0  155.9 to 189.7
-   func     dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
-   func     hclk      hclk     170   153.2 to 190.3  115.2 to 146.7  94.7 to 123.4
-   shift    adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
-   shift    dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
-   shift    scan_clk  adc      5393  298.5 to 352.1  228.7 to 272.9  192.1 to 232.7
-   shift    scan_clk  dmd      6050  320.4 to 366.1  245.4 to 282.6  205.5 to 239.3
-   shift    scan_clk  hclk     170   237.6 to 274.8  179.7 to 211.2  149.3 to 178.0
-   capture  adc_clk   adc      5393  216.1 to 269.7  166.5 to 210.7  139.7 to 180.3
-   capture  adc_clk   occ_adc  9     26.8 to 26.9    19.7 to 19.9    16.4 to 16.5
-   capture  dmd_clk   dmd      6050  244.5 to 290.2  186.8 to 224.0  155.9 to 189.7
-   capture  dmd_clk   occ_dmd  9     27.3 to 27.6    20.0 to 20.4    16.5 to 16.9
-   capture  scan_clk  hclk     170   237.6 to 274.8  179.7 to 211.2  148.4 to 177.2
+   func     adc_clk   adc      5393  213.3 to 266.9  164.2 to 208.4  138.2 to 178.5
+   func     adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.2
+   func     dmd_clk   dmd      6050  243.9 to 290.3  186.3 to 223.9  155.3 to 189.6
+   func     dmd_clk   occ_dmd  9     27.3 to 27.7    20.0 to 20.4    16.6 to 16.9
+   func     hclk      hclk     170   154.4 to 192.1  116.3 to 148.3  95.7 to 124.9
+   shift    adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.2
+   shift    dmd_clk   occ_dmd  9     27.3 to 27.7    20.0 to 20.4    16.6 to 16.9
+   shift    scan_clk  adc      5393  242.4 to 295.9  187.0 to 231.2  157.9 to 198.2
+   shift    scan_clk  dmd      6050  291.6 to 338.0  224.3 to 261.9  188.4 to 222.6
+   shift    scan_clk  hclk     170   246.2 to 283.9  188.1 to 220.2  157.7 to 186.8
+   capture  adc_clk   adc      5393  213.3 to 266.9  164.2 to 208.4  138.2 to 178.5
+   capture  adc_clk   occ_adc  9     26.5 to 26.6    19.4 to 19.5    16.1 to 16.2
+   capture  dmd_clk   dmd      6050  243.9 to 290.3  186.3 to 223.9  155.3 to 189.6
+   capture  dmd_clk   occ_dmd  9     27.3 to 27.7    20.0 to 20.4    16.6 to 16.9
+   capture  scan_clk  hclk     170   246.2 to 283.9  188.1 to 220.2  156.8 to 186.0
    =======  ========  =======  ====  ==============  ==============  ==============
 
 In shift, ``scan_clk`` reaches all three domains through the scan gate of
-each OCC and through the hclk mux. ``adc_clk`` and ``dmd_clk`` then reach
+each OCC and through the hclk mux. The scan gates sit beside their roots,
+near the middle of each domain, and ``scan_clk`` reaches them and the mux
+on repeater chains from the south pin. ``adc_clk`` and ``dmd_clk`` then reach
 only the OCC control flops, and both must keep running (section 6.2). A
 driver on a clock pin that differs from BUFx4_ASAP7_75t_R moves these
 figures by the difference in its delay and output slew.
@@ -234,7 +237,7 @@ figures by the difference in its delay and output slew.
 Every port budget counts from the mean clock arrival at the registers on the
 block's port paths, at each corner. A chip register that talks to a port of
 the block is balanced when its clock edge comes this long after the edge at
-the block's clock pin. The mean arrivals of the route-12 sign-off are given
+the block's clock pin. The mean arrivals of the route-13 sign-off are given
 below for the clocks that the budgets of each mode name.
 
 .. table:: Mean clock arrival at the port registers (ps)
@@ -242,13 +245,13 @@ below for the clocks that the budgets of each mode name.
    =======  ========  =====  =====  =====
    Mode     Clock     SS     TT     FF
    =======  ========  =====  =====  =====
-   func     adc_clk   240.6  186.7  158.5
-   func     dmd_clk   249.8  192.8  163.4
-   func     hclk      149.5  113.6  95.0
-   shift    scan_clk  318.6  245.6  207.9
-   capture  adc_clk   240.6  186.7  158.5
-   capture  dmd_clk   249.8  192.8  163.4
-   capture  scan_clk  228.4  174.0  145.6
+   func     adc_clk   237.3  184.1  156.3
+   func     dmd_clk   250.1  193.0  163.7
+   func     hclk      149.9  114.0  95.3
+   shift    scan_clk  278.8  216.7  184.5
+   capture  adc_clk   237.3  184.1  156.3
+   capture  dmd_clk   250.1  193.0  163.7
+   capture  scan_clk  234.6  180.7  152.6
    =======  ========  =====  =====  =====
 
 4 Port Budgets
@@ -310,7 +313,7 @@ their clocks. Inside the block each reaches its synchronizer within 800 ps.
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps over the M6
 straps. The M7 straps are the supply pins, so the chip lands its contacts on
 them from M8. A VSS strap and its VDD neighbour are 0.48 um apart. The supply
-pins of route-12 are given below.
+pins of route-13 are given below.
 
 .. table:: Supply pins
 
@@ -324,7 +327,7 @@ pins of route-12 are given below.
 5.2 Static IR drop
 ------------------
 
-The route-12 sign-off computed the static drop at SS and 0.63 V in func,
+The route-13 sign-off computed the static drop at SS and 0.63 V in func,
 with the power of the bench's workload run and with ideal supplies on the
 block's 20 straps of each rail. The power of that run is given below. The
 register files take most of it, and their figure rests on the kit's
@@ -414,7 +417,7 @@ The eight chains are stitched by location inside their clock domains. Every
 link runs from a flop's QN to the next flop's SI, so the data is inverted at
 each flop. Reset synchronizers, OCC control flops and synchronizer first
 stages are on no chain. The full order is in ``verdin_ddc.v``. The chains of
-route-12 are given below, each traced from its scan input to its scan output.
+route-13 are given below, each traced from its scan input to its scan output.
 
 .. table:: Scan chains
 
@@ -441,7 +444,7 @@ as empty cells under their master names, and the block's DRC and LVS took
 them as black boxes. The chip must bring a layout of both masters that
 matches their LEF and merge it into these cells before its own DRC and LVS.
 Timing through them uses the typical view with a 10% derate, so every margin
-that rests on them is an estimate. The placements of route-12 are given below.
+that rests on them is an estimate. The placements of route-13 are given below.
 
 .. table:: Register files
 
@@ -470,7 +473,7 @@ that rests on them is an estimate. The placements of route-12 are given below.
 8.1 Margins
 -----------
 
-The worst slack of the route-12 sign-off, with extracted parasitics and 5%
+The worst slack of the route-13 sign-off, with extracted parasitics and 5%
 OCV, is given below in ps.
 
 .. table:: Worst slack, extracted parasitics, 5% OCV (ps)
@@ -478,12 +481,12 @@ OCV, is given below in ps.
    =======  ========  ========  ========  =======  =======  =======
    Mode     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
    =======  ========  ========  ========  =======  =======  =======
-   func     +22.5     +191.4    +259.1    +41.0    +25.5    +16.0
-   shift    +391.0    +545.7    +628.8    +41.0    +25.5    +16.0
-   capture  +22.5     +191.4    +259.1    +41.0    +25.5    +16.0
+   func     +27.3     +205.3    +272.5    +41.4    +25.6    +16.0
+   shift    +427.3    +573.5    +639.3    +41.4    +25.6    +16.0
+   capture  +27.3     +205.3    +272.5    +41.4    +25.6    +16.0
    =======  ========  ========  ========  =======  =======  =======
 
-In route-12, setup at SS has 22.5 ps on the NCO frequency-word path of
+In route-13, setup at SS has 27.3 ps on the NCO frequency-word path of
 ``dmd_clk``. Hold at FF has 16.0 ps at the history files' write data in
 every mode, and that figure rests on the register files' typical view. A
 chip top that times the block flat, with its own parasitics across the
@@ -494,12 +497,14 @@ checked there before sign-off of the chip.
 8.2 Open items
 --------------
 
-The items below were open when route-12 was signed off.
+The items below were open when route-13 was signed off.
 
+* The dmd domain's insertion in shift, 338.0 ps from the ``scan_clk`` pin,
+  meets the 350 ps limit but not the plan's 320 ps target.
 * The register files do not all reach the planned 40 ps clock lead over the
-  median flop of their domain. The adc_clk file pins lead by 22.1 to
-  43.4 ps, the two dmd_clk read pins by 18.5 and 25.2 ps, and the
-  coefficient files' hclk write clocks lie between 27.1 ps after and 2.6 ps
+  median flop of their domain. The adc_clk file pins lead by 20.5 to
+  42.9 ps, the two dmd_clk read pins by 23.8 and 26.0 ps, and the
+  coefficient files' hclk write clocks lie between 28.6 ps after and 2.5 ps
   ahead of the median hclk flop, as the block specification plans.
 * Booth recoding and carry-save rows are written out separately in five RTL
   files, where a shared recoder would serve all of them. It is an RTL change

@@ -746,8 +746,8 @@ at FF came 0.9 ps lower in those runs and 3.0 ps lower in route-11
 (+12.9 ps at ``hwdata[0]``). The flow's constraints time the north inputs in
 the test modes from the mean scan_clk arrival of every register, while the
 capture constraints take the mean of the hclk tree, so the flow saw those
-paths only through func, whose hclk port lies 44 ps of buffers closer to the
-registers. A third ECO stage therefore times the capture constraints on the
+paths only through func, whose hclk port lies closer to the registers than
+the scan_clk pin and its repeater chain. A third ECO stage therefore times the capture constraints on the
 routed design and repairs hold there to the same margin. The flow aims at +20 ps of setup at SS and +15 ps of hold at
 FF in the sign-off, so that a chip top which times the block flat, where
 hold inside it is expected to read 4 to 6 ps worse, keeps about 10 ps. Each

@@ -72,7 +72,13 @@ Each run that decided something has a record here. Figures are at SS
                        setup +27.1 ps, hold +12.9 ps in capture at FF on
                        north inputs the flow did not time tight
    route-12  3e0ab9d   route-11 with the capture-mode hold ECO: SIGNOFF PASS and release
-                       PASS, setup +22.5 ps, hold +16.0 ps, release 1.1
+                       PASS, setup +22.5 ps, hold +16.0 ps, release 1.1; shift
+                       insertion 352.1 / 366.1 ps, over the limit, which its
+                       clock report did not judge in shift
+   route-13  9ded548   scan gates beside their roots and scan_clk on repeater
+                       chains: shift insertion 295.9 / 338.0 ps, setup
+                       +27.3 ps, hold +16.0 ps, SIGNOFF PASS and release
+                       PASS, release 1.2
                        (``final.png``)
    ========  ========  ======================================================
 
@@ -95,4 +101,5 @@ TNS was 0 ps in each, area is cells and macros).
    route-9   sign-off     +34.0      +16.4       0         0           14,082
    route-11  sign-off     +27.1      +12.9       0         0           13,969
    route-12  sign-off     +22.5      +16.0       0         0           13,973
+   route-13  sign-off     +27.3      +16.0       0         0           13,971
    ========  ===========  =========  ==========  ========  ==========  =============
