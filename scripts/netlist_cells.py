@@ -434,8 +434,8 @@ def cell_model(name, cell):
     return "\n".join(lines) + "\n"
 
 
-def write_models(netlist, output):
-    names = sorted({cell for cell, _, _ in netlist.instances if cell not in MACROS})
+def write_models(cells_used, output):
+    names = sorted(cell for cell in cells_used if cell not in MACROS)
     unknown = [name for name in names if flavour(name) is None]
     if unknown:
         fail(f"cells of no ASAP7 flavour: {' '.join(unknown[:10])}")
@@ -448,6 +448,20 @@ def write_models(netlist, output):
         for name in logical:
             handle.write(cell_model(name, cells[name]))
     return len(names)
+
+
+# kit cells that the RTL instantiates by name
+KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|R|SL))\s+\w+\s*\(", re.M)
+
+
+def rtl_cells(sources):
+    names = set()
+    for source in sources:
+        with open(source) as handle:
+            names.update(KIT_CELL.findall(handle.read()))
+    if not names:
+        fail(f"no kit cell instance in {len(sources)} RTL files")
+    return names
 
 
 # ---------------------------------------------------------------------------
@@ -606,15 +620,20 @@ def write_database_netlist(database, output):
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: netlist_cells.py models NETLIST OUT.v | roots NETLIST | flops NETLIST | chains NETLIST | verilog DB OUT.v")
+        fail("usage: netlist_cells.py models NETLIST OUT.v | rtl_models OUT.v RTL... | roots NETLIST | flops NETLIST | "
+             "chains NETLIST | verilog DB OUT.v")
     command, path = sys.argv[1], sys.argv[2]
+    if command == "rtl_models" and len(sys.argv) > 3:
+        count = write_models(rtl_cells(sys.argv[3:]), path)
+        print(f"{count} cell models for {len(sys.argv) - 3} RTL files written to {path}")
+        return
     if command == "verilog" and len(sys.argv) == 4:
         write_database_netlist(path, sys.argv[3])
         print(f"netlist of {path} written to {sys.argv[3]}")
         return
     netlist = Netlist(path)
     if command == "models" and len(sys.argv) == 4:
-        count = write_models(netlist, sys.argv[3])
+        count = write_models({cell for cell, _, _ in netlist.instances}, sys.argv[3])
         print(f"{count} cell models for {len(netlist.instances)} instances written to {sys.argv[3]}")
     elif command == "roots":
         for domain, name in occ_roots(netlist).items():

@@ -147,6 +147,18 @@ from   = ["test_mode", "occ_adc_double", "occ_dmd_double"]
 reason = "test_mode changes only while all three resets are asserted; the OCC pulse counts are static during a test and sampled only when an OCC arms"
 
 # -----------------------------------------------------------------------------
+# Frame tag bench
+# -----------------------------------------------------------------------------
+
+# The main bench starts every case with adc_frame low before the first
+# accepted pair. This bench raises it on the pairs of the reset and of edges
+# E1 to E5, which must tag no frame.
+[[extra_bench]]
+top      = "frame_tag_tb"
+files    = ["tests/frame_tag/frame_tag_tb.sv"]
+plusargs = ["+test=frame_tag"]
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
@@ -231,6 +243,11 @@ build   = "python3 tests/faults/plant.py scan_broken_chain build/flow/final.v bu
 command = "scripts/scan_shift_sim.sh build/flow/final.v"
 says    = "SCAN FAIL"
 needs   = ["build/flow/final.v"]
+
+[[fault]]
+patch   = "tests/faults/frame_tag_before_release.patch"
+command = "tests/frame_tag/run.sh"
+says    = "BENCH FAIL"
 
 [[fault]]
 name    = "adc_root_late"
