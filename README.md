@@ -28,6 +28,14 @@ mid-height (slice buffer); the platform ships no layout for them.
 
 ## Status
 
+Commit 5493526 adds the frame tag bench (`tb/README.rst`, section 9), which
+catches a mutant of the branch output start that passed every CI test, and
+plants that mutant as a fault of the sign-off. It changes no RTL, constraint
+or flow file, so the layout and figures of release 1.2 below stand. CI
+passed at that commit (17 steps), and the sign-off's lock, design, bench,
+coverage and mutant checks there gave the figures of the last two rows of the
+targets table.
+
 **Release 1.2 is signed off in the frozen outline:** run route-13
 (`runs/route-13.rst`). It was built in a fresh clone carrying the flow of
 commit 9ded548, with a new `build/` folder that held only the synthesis
@@ -96,8 +104,8 @@ tighter.
 | cells after routing | none | 86,158 | route-13 |
 | macros | 14 | 14 | route-13 |
 | lane capacity | 844 MS/s | 1000.0 MS/s | route-13 |
-| line and branch coverage | 90% | 99.4%, 98.5% | route-13 |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | route-13 |
+| line and branch coverage | 90% | 99.4%, 98.5% | route-13; 5493526 |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | route-13; 5493526 |
 
 ### Release 1.2
 
@@ -145,12 +153,13 @@ clock offsets of SS, which are optimistic for input hold at FF
 
 - Specification, interface and review table (DR-01 to DR-39, all with a fix); bit-accurate model and ten vector cases.
 - Full RTL with 14 register files and two OCCs. **RTL freeze is declared at commit a8d14a6.** After it, an RTL change needs a reason from a report, a review or a failing test.
-- Top-level bench of twelve runs and two unit benches (stopped clocks across transfers and the slice buffer clear), all passing; coverage and mutants in CI.
+- Top-level bench of twelve runs, two unit benches (stopped clocks across transfers and the slice buffer clear) and the frame tag bench (`adc_frame` on the pairs before the first accepted pair tags no frame, `tb/README.rst` section 9), all passing; coverage and mutants in CI, with the frame tag bench as an extra bench.
+- The mutant at `adc_front.v` line 95 that starts the branch output at the first cycle of any even frame (`&&` made `||`) passed every CI test. The frame tag bench fails on it with 18 errors, and the faults check plants it as `frame_tag_before_release` in every sign-off run.
 - Frozen outline: cells, taps and macros fill 46% of a 210.4 x 131.5 um core (die 28,414 um2 against the 28,600 um2 goal), with the hold strips in the free area. Placement spreads the lane over the east region (`runs/route-6.rst`).
 - Repeatable build: two fresh clones of commit 3d05efb built byte-identical databases and reports from synthesis to the final database at `THREADS=8` (`runs/route-11.rst`), and the third ECO stage repeated byte for byte in a third build (`runs/route-12.rst`). Route-13's floorplan, power grid, placement and scan databases were byte-identical with a rebuild of route-12.
 - Stage stamps: every flow stage's stamp hashes the settings and constraint files that it reads, so a change of an ECO setting reruns the ECO stages and a change of the sourced environment or crossings constraints reruns the flow from the floorplan (checked by hand, `runs/route-13.rst`).
 - Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with the whole clock plan (OCC cells and arming branches, port buffers, scan gates beside their roots on scan_clk repeater chains from the pin, register files on repeated branches ending at their pins, coefficient write enable flops on their files' branches, distant sinks and wide leaves mended, register trees padded for the file lead, NCO useful skew), global and detailed route, three scripted ECO stages (scan output buffers and repair, repair on the extracted wires, hold repair in capture mode), fill and stream. No ECO stage edits a clock net. Repair works to 22 ps of setup and 17 ps of hold margin (specification section 10.1).
-- Whole sign-off of route-13 in func, shift and capture, built from a fresh clone with an empty HOME and the locked files beside it: **SIGNOFF PASS**, and SIGNOFF PASS again under the release bars. Timing, clocks, electrical, routing, DRC (on the windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs, the rebuilt views, the lock, the die-area and lane goals and the ten planted faults all pass.
+- Whole sign-off of route-13 in func, shift and capture, built from a fresh clone with an empty HOME and the locked files beside it: **SIGNOFF PASS**, and SIGNOFF PASS again under the release bars. Timing, clocks, electrical, routing, DRC (on the windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs, the rebuilt views, the lock, the die-area and lane goals and the planted faults all pass.
 - Own checks of the final database, each seen to fail on a planted fault: OCC pulses at each root and at a flop of each tree, four-state X check, SLVT share, clock insertion and skew judged in every mode at SS (TT and FF reported, with the lead of every register-file pin; the planted faults `adc_root_late` and `dmd_scan_late` make it fail, the second only in shift), scan shift through all 8 chains, the proof of the hold cuts inside scan_clk in shift, floorplan. `make signoff` runs them and the timing model check with the sign-off.
 - Insertion within the specification's 350 ps in every mode, shift included (table above).
 - Clock plan targets met in route-13: clock slew at TT under 45 ps, skew under 60 ps in every domain, adc insertion under 300 ps in every mode, and dmd insertion under 320 ps in func and capture (not in shift; see Open).
@@ -167,9 +176,11 @@ clock offsets of SS, which are optimistic for input hold at FF
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
 - The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.13 ps of error seen at 60 fF.
 - Three mutants of the sign-off's draw survive (a bit of the slice-buffer pair compare in `lane_sched.v`, `br_valid` set during reset in `adc_front.v`, and the COEF_SET pending set loaded on the wrong condition in `regs_adc.v`). None changed a port in the bench's runs; `tb/README.rst` gives the reasoning. No test yet tells them apart.
+- Verdin-DDC Ports and Registers (section 3) gives the shortest adc reset as four adc_clk cycles (3.6 ns). A simulation of the reset synchronizer alone shows three cycles (2.7 ns) when the `adc_rst_n` pulse falls between two rising edges, and four when it spans one. The document has not been changed.
+- The frame tag bench cannot see a tag that leaks into the frame that an adc reset cuts, since that frame never reaches the port. It sees a leak into frame 0 only because frame 0 is written after each of its resets, which the buffer clear does not guarantee (`tb/README.rst`, section 9).
 - The three SPEF views are one extraction, because the platform has one extraction corner.
 - Register-file power and the IR drop near the files rest on the platform's typical-only model and the locked per-file power, so they are estimates.
-- Small repeated code remains: the repeater chain loops of the register-file branches and the scan clock paths in `flow/cts.tcl`, the setup and report blocks of `eco.tcl`, `eco2.tcl` and `eco3.tcl`, the create lines of `insert_buffer_at` and `insert_driver_buffer`, the two per-root lead tables `tree_pad_leads` and `macro_clock_leads` in `flow/settings.tcl`, and the input declarations of the netlist benches. Merging the flow scripts would rerun the tree or the ECO stages.
+- Small repeated code remains: the repeater chain loops of the register-file branches and the scan clock paths in `flow/cts.tcl`, the setup and report blocks of `eco.tcl`, `eco2.tcl` and `eco3.tcl`, the create lines of `insert_buffer_at` and `insert_driver_buffer`, the two per-root lead tables `tree_pad_leads` and `macro_clock_leads` in `flow/settings.tcl`, the input declarations of the netlist benches, and the port list of the frame tag bench's instance, which repeats that of the locked top-level bench. Merging the flow scripts would rerun the tree or the ECO stages.
 
 ## Layout of the repository
 
@@ -178,7 +189,7 @@ clock offsets of SS, which are optimistic for input hold at FF
 | `rtl/` | Verilog, one module per file; `nco_table.v` is generated by `scripts/gen_sine_table.py` |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tb/` | top-level self-checking testbench, unit benches (`tb/unit/`), register-file models, pending list |
-| `tests/` | vector cases, the netlist benches of the own checks (OCC, X, scan) and the planted faults |
+| `tests/` | vector cases, the frame tag bench (`tests/frame_tag/`), the netlist benches of the own checks (OCC, X, scan) and the planted faults |
 | `constraints/` | one SDC per mode (func, shift, capture), the flow's SDC, crossings and the clock check |
 | `flow/` | Yosys script and OpenROAD stage scripts, driven by the `Makefile` |
 | `scripts/` | the project's own checks (OCC pulses, X propagation, SLVT share, floorplan, scan shift, clock insertion, shift hold cuts) and `own_checks.sh`, which runs them on the final database; the timing model check, the view generators (`scripts/views/`), the integration tables and the release-notes table |
@@ -206,7 +217,7 @@ The build needs nothing in HOME: runs route-8, route-11 and route-12 were made w
 `.ci/run` is the test command. It runs from a clean checkout (build/ must
 not be a link) and ends with `N passed, N failed`. It runs the sign-off's
 lock, design, bench, coverage and mutant checks, the two unit benches,
-synthesis, the OCC, X and SLVT checks, the flow to placement, the early
+the frame tag bench, synthesis, the OCC, X and SLVT checks, the flow to placement, the early
 sign-off of the placed database, the clock check in every mode, scan
 stitching, the floorplan check and the proof of the shift hold cuts on the
 stitched database.
