@@ -80,6 +80,10 @@ Each run that decided something has a record here. Figures are at SS
                        +27.3 ps, hold +16.0 ps, SIGNOFF PASS and release
                        PASS, release 1.2
                        (``final.png``)
+   route-14  804ced7   route-13's layout rebuilt in a fresh clone (28 views
+                       byte-identical) and signed off with the frame tag
+                       bench and its planted fault: SIGNOFF PASS, 11 of 11
+                       faults caught; release run not repeated
    ========  ========  ======================================================
 
 The table below gives the main figures of the runs that reached a routed
@@ -102,4 +106,5 @@ TNS was 0 ps in each, area is cells and macros).
    route-11  sign-off     +27.1      +12.9       0         0           13,969
    route-12  sign-off     +22.5      +16.0       0         0           13,973
    route-13  sign-off     +27.3      +16.0       0         0           13,971
+   route-14  sign-off     +27.3      +16.0       0         0           13,971
    ========  ===========  =========  ==========  ========  ==========  =============

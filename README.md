@@ -32,9 +32,14 @@ Commit 5493526 adds the frame tag bench (`tb/README.rst`, section 9), which
 catches a mutant of the branch output start that passed every CI test, and
 plants that mutant as a fault of the sign-off. It changes no RTL, constraint
 or flow file, so the layout and figures of release 1.2 below stand. CI
-passed at that commit (17 steps), and the sign-off's lock, design, bench,
-coverage and mutant checks there gave the figures of the last two rows of the
-targets table.
+passed at that commit (17 steps). Run route-14 (`runs/route-14.rst`)
+rebuilt the layout in a fresh clone, where all 28 text views came out
+byte-identical with the committed ones, and `make signoff` at commit
+804ced7 ended
+`SIGNOFF PASS verdin_ddc: 30 passed; not applicable: frozen, antenna, levels, record`,
+with 11 of 11 planted faults caught, the own checks 7 of 7 and the timing
+model check within 2.42 ps. `--record` left `runs/signoff.csv` unchanged.
+The release run was not repeated at that commit.
 
 **Release 1.2 is signed off in the frozen outline:** run route-13
 (`runs/route-13.rst`). It was built in a fresh clone carrying the flow of
@@ -104,8 +109,8 @@ tighter.
 | cells after routing | none | 86,158 | route-13 |
 | macros | 14 | 14 | route-13 |
 | lane capacity | 844 MS/s | 1000.0 MS/s | route-13 |
-| line and branch coverage | 90% | 99.4%, 98.5% | route-13; 5493526 |
-| mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | route-13; 5493526 |
+| line and branch coverage | 90% | 99.4%, 98.5% | route-13, route-14 |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 96.7%, 90.0% | route-13, route-14 |
 
 ### Release 1.2
 
@@ -159,7 +164,7 @@ clock offsets of SS, which are optimistic for input hold at FF
 - Repeatable build: two fresh clones of commit 3d05efb built byte-identical databases and reports from synthesis to the final database at `THREADS=8` (`runs/route-11.rst`), and the third ECO stage repeated byte for byte in a third build (`runs/route-12.rst`). Route-13's floorplan, power grid, placement and scan databases were byte-identical with a rebuild of route-12.
 - Stage stamps: every flow stage's stamp hashes the settings and constraint files that it reads, so a change of an ECO setting reruns the ECO stages and a change of the sourced environment or crossings constraints reruns the flow from the floorplan (checked by hand, `runs/route-13.rst`).
 - Flow to GDS as make targets: synthesis, floorplan, power grid, placement, scan stitching (8 chains), clock trees with the whole clock plan (OCC cells and arming branches, port buffers, scan gates beside their roots on scan_clk repeater chains from the pin, register files on repeated branches ending at their pins, coefficient write enable flops on their files' branches, distant sinks and wide leaves mended, register trees padded for the file lead, NCO useful skew), global and detailed route, three scripted ECO stages (scan output buffers and repair, repair on the extracted wires, hold repair in capture mode), fill and stream. No ECO stage edits a clock net. Repair works to 22 ps of setup and 17 ps of hold margin (specification section 10.1).
-- Whole sign-off of route-13 in func, shift and capture, built from a fresh clone with an empty HOME and the locked files beside it: **SIGNOFF PASS**, and SIGNOFF PASS again under the release bars. Timing, clocks, electrical, routing, DRC (on the windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs, the rebuilt views, the lock, the die-area and lane goals and the planted faults all pass.
+- Whole sign-off of route-13 in func, shift and capture, built from a fresh clone with an empty HOME and the locked files beside it: **SIGNOFF PASS**, and SIGNOFF PASS again under the release bars. Route-14 signed the same layout off again with the frame tag bench and its fault (SIGNOFF PASS, 30 passed). Timing, clocks, electrical, routing, DRC (on the windows that the sign-off draws), LVS (metal traced to cell pins, as ASAP7 has no LVS deck), grid, power, IR drop, crossings, exceptions, equivalence with the synthesis and with the RTL, structure, gate-level runs, the rebuilt views, the lock, the die-area and lane goals and the planted faults all pass.
 - Own checks of the final database, each seen to fail on a planted fault: OCC pulses at each root and at a flop of each tree, four-state X check, SLVT share, clock insertion and skew judged in every mode at SS (TT and FF reported, with the lead of every register-file pin; the planted faults `adc_root_late` and `dmd_scan_late` make it fail, the second only in shift), scan shift through all 8 chains, the proof of the hold cuts inside scan_clk in shift, floorplan. `make signoff` runs them and the timing model check with the sign-off.
 - Insertion within the specification's 350 ps in every mode, shift included (table above).
 - Clock plan targets met in route-13: clock slew at TT under 45 ps, skew under 60 ps in every domain, adc insertion under 300 ps in every mode, and dmd insertion under 320 ps in func and capture (not in shift; see Open).
