@@ -29,8 +29,8 @@ mid-height (slice buffer); the platform ships no layout for them.
 ## Status
 
 Commit 5493526 adds the frame tag bench (`tb/README.rst`, section 9), which
-catches a mutant of the branch output start that passed every CI test, and
-plants that mutant as a fault of the sign-off. It changes no RTL, constraint
+catches a mutant of the branch output start that the top-level bench does
+not, and plants that mutant as a fault of the sign-off. It changes no RTL, constraint
 or flow file, so the layout and figures of release 1.2 below stand. CI
 passed at that commit (17 steps). Run route-14 (`runs/route-14.rst`)
 rebuilt the layout in a fresh clone, where all 28 text views came out
@@ -159,7 +159,7 @@ clock offsets of SS, which are optimistic for input hold at FF
 - Specification, interface and review table (DR-01 to DR-39, all with a fix); bit-accurate model and ten vector cases.
 - Full RTL with 14 register files and two OCCs. **RTL freeze is declared at commit a8d14a6.** After it, an RTL change needs a reason from a report, a review or a failing test.
 - Top-level bench of twelve runs, two unit benches (stopped clocks across transfers and the slice buffer clear) and the frame tag bench (`adc_frame` on the pairs before the first accepted pair tags no frame, `tb/README.rst` section 9), all passing; coverage and mutants in CI, with the frame tag bench as an extra bench.
-- The mutant at `adc_front.v` line 95 that starts the branch output at the first cycle of any even frame (`&&` made `||`) passed every CI test. The frame tag bench fails on it with 18 errors, and the faults check plants it as `frame_tag_before_release` in every sign-off run.
+- The mutant at `adc_front.v` line 95 that starts the branch output at the first cycle of any even frame (`&&` made `||`) leaves the top-level bench passing. The frame tag bench fails on it with 18 errors, and the faults check plants it as `frame_tag_before_release` in every sign-off run.
 - Frozen outline: cells, taps and macros fill 46% of a 210.4 x 131.5 um core (die 28,414 um2 against the 28,600 um2 goal), with the hold strips in the free area. Placement spreads the lane over the east region (`runs/route-6.rst`).
 - Repeatable build: two fresh clones of commit 3d05efb built byte-identical databases and reports from synthesis to the final database at `THREADS=8` (`runs/route-11.rst`), and the third ECO stage repeated byte for byte in a third build (`runs/route-12.rst`). Route-13's floorplan, power grid, placement and scan databases were byte-identical with a rebuild of route-12.
 - Stage stamps: every flow stage's stamp hashes the settings and constraint files that it reads, so a change of an ECO setting reruns the ECO stages and a change of the sourced environment or crossings constraints reruns the flow from the floorplan (checked by hand, `runs/route-13.rst`).
@@ -222,10 +222,10 @@ The build needs nothing in HOME: runs route-8, route-11 and route-12 were made w
 `.ci/run` is the test command. It runs from a clean checkout (build/ must
 not be a link) and ends with `N passed, N failed`. It runs the sign-off's
 lock, design, bench, coverage and mutant checks, the two unit benches,
-the frame tag bench, synthesis, the OCC, X and SLVT checks, the flow to placement, the early
-sign-off of the placed database, the clock check in every mode, scan
-stitching, the floorplan check and the proof of the shift hold cuts on the
-stitched database.
+the frame tag bench, synthesis, the OCC, X and SLVT checks, the flow to
+placement, the early sign-off of the placed database, the clock check in
+every mode, scan stitching, the floorplan check and the proof of the shift
+hold cuts on the stitched database.
 
 From a fresh clone, with the tools and variables above, the release is
 built and signed off with:
