@@ -130,7 +130,8 @@ returns 0.
 
 A domain reset shorter than one hclk cycle can fall between two hclk edges
 and is then never shown. The shortest adc reset, after an ``adc_rst_n`` pulse
-shorter than one adc_clk cycle, lasts four adc_clk cycles (3.6 ns).
+that falls between two rising edges of adc_clk, lasts three adc_clk cycles
+(2.7 ns).
 
 4 Register Map
 ==============

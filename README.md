@@ -181,7 +181,6 @@ clock offsets of SS, which are optimistic for input hold at FF
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
 - The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.13 ps of error seen at 60 fF.
 - Three mutants of the sign-off's draw survive (a bit of the slice-buffer pair compare in `lane_sched.v`, `br_valid` set during reset in `adc_front.v`, and the COEF_SET pending set loaded on the wrong condition in `regs_adc.v`). None changed a port in the bench's runs; `tb/README.rst` gives the reasoning. No test yet tells them apart.
-- Verdin-DDC Ports and Registers (section 3) gives the shortest adc reset as four adc_clk cycles (3.6 ns). A simulation of the reset synchronizer alone shows three cycles (2.7 ns) when the `adc_rst_n` pulse falls between two rising edges, and four when it spans one. The document has not been changed.
 - The frame tag bench cannot see a tag that leaks into the frame that an adc reset cuts, since that frame never reaches the port. It sees a leak into frame 0 only because frame 0 is written after each of its resets, which the buffer clear does not guarantee (`tb/README.rst`, section 9).
 - The three SPEF views are one extraction, because the platform has one extraction corner.
 - Register-file power and the IR drop near the files rest on the platform's typical-only model and the locked per-file power, so they are estimates.
