@@ -179,7 +179,7 @@ clock offsets of SS, which are optimistic for input hold at FF
 - Each ECO round reroutes the signal nets of every cell within 1 um of a changed cell, to get past DRT-1231, which was about 76,000 nets a round in route-11, route-12 and route-13 and took about 20 minutes a round. Most of that set comes from the tie repair at the start of each round, which replaces all 2,491 tie cells, so that about 2,600 nets change even where hold needs 30 buffers (route-13's third ECO). Leaving the tie repair out of the routed rounds would narrow the set; it changes `repair.tcl` and reruns every ECO stage, so it was not made.
 - Hold at FF is +16.0 ps. A chip top that times the block flat, where hold inside a block reads 4 to 6 ps worse, keeps about 10 ps; a flat run must be checked there.
 - Booth recoding and carry-save rows are written out separately in `farrow.v`, `mixer.v` and `halfband.v` and in `fft_booth.v` and `fft_csa.v`; a shared recoder would serve all of them. It is an RTL change after freeze and was not made.
-- The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate, with up to 2.13 ps of error seen at 60 fF.
+- The Liberty models carry no derate. The timing model check compares two load points (10 and 60 fF); between table points the models interpolate. The largest mismatch of the check was 2.42 ps in route-13 and again in route-14, where it lies at 60 fF on `hrdata[4]` at TT.
 - Three mutants of the sign-off's draw survive (a bit of the slice-buffer pair compare in `lane_sched.v`, `br_valid` set during reset in `adc_front.v`, and the COEF_SET pending set loaded on the wrong condition in `regs_adc.v`). None changed a port in the bench's runs; `tb/README.rst` gives the reasoning. No test yet tells them apart.
 - The frame tag bench cannot see a tag that leaks into the frame that an adc reset cuts, since that frame never reaches the port. It sees a leak into frame 0 only because frame 0 is written after each of its resets, which the buffer clear does not guarantee (`tb/README.rst`, section 9).
 - The three SPEF views are one extraction, because the platform has one extraction corner.
